@@ -1,0 +1,470 @@
+Ardmore-ECS interface
+=====================
+
+Ardmore-ECS appends host writes to per-stream segments, computes up to four
+Reed-Solomon parity shards on the fly and sends data beats, parity beats and a
+remap record for every sealed segment to the write buffer. This document gives
+what you see at every port and register, fully enough to verify the block from
+it. The parameter ``NUM_ENGINES`` (2 to 4, default 4) sets the number of parity
+engines and of parity ports.
+
+Ports
+-----
+
+Every input is sampled and every output is launched on the rising edge of its
+clock. Every port is registered inside the block, with no logic between the pin
+and its flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Main clock, 1.0 GHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Configuration clock, ``core_clk`` divided by 2, rising edges aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``core_clk`` domain, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ``cfg_clk`` domain, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - core
+     - Ingest beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - core
+     - Ingest ready, driven from a flip-flop
+   * - ``s_axis_tdata``
+     - in
+     - 256
+     - core
+     - Header or data beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - core
+     - Last beat of a write
+   * - ``m_data_valid``
+     - out
+     - 1
+     - core
+     - Data beat valid, one cycle per beat
+   * - ``m_data_data``
+     - out
+     - 256
+     - core
+     - Data beat
+   * - ``m_data_addr``
+     - out
+     - 30
+     - core
+     - Beat address
+   * - ``m_data_credit``
+     - in
+     - 1
+     - core
+     - One credit returned per cycle high
+   * - ``m_parJ_valid``, J = 0 to NUM_ENGINES-1
+     - out
+     - 1
+     - core
+     - Parity beat valid
+   * - ``m_parJ_data``
+     - out
+     - 256
+     - core
+     - Parity beat
+   * - ``m_parJ_addr``
+     - out
+     - 30
+     - core
+     - Beat address
+   * - ``m_parJ_credit``
+     - in
+     - 1
+     - core
+     - One credit returned per cycle high
+   * - ``m_seal_valid``
+     - out
+     - 1
+     - core
+     - Remap record valid
+   * - ``m_seal_record``
+     - out
+     - 64
+     - core
+     - Remap record
+   * - ``m_seal_credit``
+     - in
+     - 1
+     - core
+     - One credit returned per cycle high
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
+     - in, out, in
+     -
+     - cfg
+     - AXI4-Lite write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - cfg
+     - AXI4-Lite write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - cfg
+     - AXI4-Lite write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``
+     - in, out, in
+     -
+     - cfg
+     - AXI4-Lite read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - cfg
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs
+
+``scan_en`` must be 0 in functional operation. While it is 1, the clock gates
+pass the clock and the SRAMs are disabled. The RTL ties ``scan_out`` low, and
+the chains are stitched during layout.
+
+Segments and addresses
+----------------------
+
+A stream (0 to 7) appends to its own open segment. A segment holds k data
+shards (1 to 12) and m parity shards (0 to 4). A shard is 2 KiB, which is 64
+beats of 32 bytes. Each stream's k and m come from its ``STREAM_GEOMETRY``
+register and are latched, together with the current coefficient table select,
+when the segment opens.
+
+A beat address is 30 bits: ``{base[19:0], shard[3:0], beat[5:0]}``. ``base``
+is the physical segment number taken from the free list when the segment
+opens. Data shard i (0 to k-1) holds the stream's data in order, and parity
+shard j sits at shard index k + j.
+
+A segment opens at its first data beat and seals at its last, the data beat at
+shard k-1 and offset 63. A write that crosses the end of a segment is split
+there, and its remaining beats open the stream's next segment. There is no other
+way to close a segment, and a segment that is open when ``core_rst_n`` is
+asserted is abandoned.
+
+Each stream counts the segments it has opened since reset, from 0, in a 17-bit
+index that wraps. The logical segment number is ``{stream[2:0], index[16:0]}``.
+Seals are numbered in the order in which their sealing beats are accepted, by a
+17-bit sequence number that starts at 0 after reset and wraps.
+
+Parity
+------
+
+Arithmetic is in GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
+(0x11D). For parity slot j (0 to m-1) and byte lane b (0 to 31) of beat offset
+t, the parity byte is the XOR over data shards i < k of ``g[T][j][i]`` times
+byte b of data beat t of shard i. T is the table latched at the segment's open.
+Byte lane b is ``tdata[8b+7:8b]``, and parity bytes are placed likewise.
+
+Both coefficient tables reset to the Cauchy matrix
+``g[j][i] = 1 / ((12 + j) xor i)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - i = 0 to 11 (hexadecimal)
+   * - 0
+     - 3d aa 5d 96 ad 9d dd 98 47 a7 7a ba
+   * - 1
+     - aa 3d 96 5d 9d ad 98 dd a7 47 ba 7a
+   * - 2
+     - 5d 96 3d aa dd 98 ad 9d 7a ba 47 a7
+   * - 3
+     - 96 5d aa 3d 98 dd 9d ad ba 7a a7 47
+
+Ingest
+------
+
+A write is one header beat followed by its data beats, with ``s_axis_tlast``
+on the last data beat. A beat is accepted on a rising edge of ``core_clk`` at
+which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[2:0]``
+     - Stream
+   * - ``[11:8]``
+     - Sector count n, 1 to 8
+   * - all others
+     - Reserved, ignored
+
+A legal write carries 16·n data beats. The header's count always sets the
+length of the write, so the stream's position stays on a sector boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Count 0 or above 8
+     - The header and every beat up to and including the next beat with
+       ``s_axis_tlast`` are dropped. ``HDR_ERRORS`` counts one.
+   * - ``s_axis_tlast`` on the header beat
+     - The header is dropped. ``HDR_ERRORS`` counts one.
+   * - ``s_axis_tlast`` before the 16·n-th data beat
+     - The beat is taken as data. The block then appends zero beats up to the
+       declared length, with ``s_axis_tready`` low meanwhile. ``TLAST_ERRORS``
+       counts one.
+   * - No ``s_axis_tlast`` on the 16·n-th data beat
+     - The declared beats are taken. The beats that follow, up to and
+       including the next one with ``s_axis_tlast``, are dropped.
+       ``TLAST_ERRORS`` counts one.
+
+``s_axis_tready`` is low while either reset is active, for the cycles of a
+dropped or padded write's gaps, while the next data beat cannot be issued, and
+for the extra cycles of a slow beat (below). A data beat cannot be issued while
+any of these holds:
+
+- its segment is not open yet and the free list is empty,
+- ``m_data_`` has no credit,
+- it belongs to the last data shard and a parity port that it needs has no
+  credit (one credit on port e for each slot j < m with j mod NUM_ENGINES = e),
+- it seals the segment and the seal queue has no free entry.
+
+When m exceeds NUM_ENGINES, a data beat of that segment takes ceil(m /
+NUM_ENGINES) cycles, and ``s_axis_tready`` accepts at most one beat in that
+many cycles.
+
+East ports
+----------
+
+Each east port presents a beat by holding its ``valid`` high for one cycle,
+with data and address. It presents a beat only against a credit that the write
+buffer has granted. The write buffer grants a credit by holding the port's
+``credit`` input high for one cycle; a port holds at most 63 credits, and
+credits past that are lost. Every credit count is 0 after ``core_rst_n``, and
+``credit`` inputs are ignored while the ``core_clk`` domain is in reset. The
+write buffer therefore grants its credits (16 per port at full rate) again after
+every reset of the block.
+
+Data beats leave on ``m_data_`` in the order in which they were accepted, with
+their addresses. For each data beat of a segment's last data shard, the parity
+beat of each slot j < m leaves on port ``m_parE_`` with E = j mod NUM_ENGINES.
+Parity beats on one port leave in the order of their data beats, and in slot
+order for one data beat.
+
+A remap record leaves on ``m_seal_`` only after its segment's last data beat and
+every one of its parity beats have been presented, and records leave in
+sequence order.
+
+.. list-table:: Remap record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[16:0]``
+     - Sequence number
+   * - ``[20:17]``
+     - k
+   * - ``[23:21]``
+     - m
+   * - ``[43:24]``
+     - Logical segment ``{stream, index}``
+   * - ``[63:44]``
+     - Physical base
+
+Latency
+-------
+
+A beat's latency is the number of rising edges from the edge that accepts it at
+``s_axis_`` to the edge that launches it at the east port, with every credit
+available and the free list not empty. A data beat has a latency of at most 5.
+A segment's last parity beat is launched at most 7 edges after the edge that
+accepts the segment's last data beat.
+
+Registers
+---------
+
+The AXI4-Lite port has a 12-bit byte address and 32-bit data. Accesses are
+word aligned (``addr[1:0]`` is ignored). The port serves one access at a time.
+When a read and a write are both pending, the write is served first. A write
+with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only register, an
+access to an unmapped address and every refusal below end with SLVERR
+(``resp`` 2'b10) and change nothing. A refused read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45435331
+     - Block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - NUM_ENGINES
+     - ``[3:0]`` number of parity engines
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x2
+     - ``[0]`` current table select, ``[1]`` free list empty, ``[2]`` free
+       list full, ``[5:4]`` tables in use by open segments (bit t for table t),
+       ``[15:8]`` open bit of each stream
+   * - 0x00C
+     - ``TABLE_SELECT``
+     - RW
+     - 0
+     - ``[0]`` table latched by the segments that open from now on
+   * - 0x010
+     - ``FREE_PUSH``
+     - WO
+     -
+     - ``[19:0]`` a physical segment number to append to the free list
+   * - 0x014
+     - ``FREE_COUNT``
+     - RO
+     - 0
+     - ``[5:0]`` bases held by the free list, 0 to 32
+   * - 0x018
+     - ``HDR_ERRORS``
+     - RO
+     - 0
+     - ``[15:0]`` malformed headers, saturating
+   * - 0x01C
+     - ``TLAST_ERRORS``
+     - RO
+     - 0
+     - ``[15:0]`` writes with a misplaced ``s_axis_tlast``, saturating
+   * - 0x020
+     - ``SEAL_COUNT``
+     - RO
+     - 0
+     - ``[16:0]`` sequence number of the next seal
+   * - 0x040 + 4·s
+     - ``STREAM_GEOMETRY[s]``, s = 0 to 7
+     - RW
+     - 0x0408
+     - ``[3:0]`` k, 1 to 12; ``[10:8]`` m, 0 to 4
+   * - 0x200 + 0x100·t + 4·(16·j + i)
+     - ``COEFF[t][j][i]``, t = 0 to 1, j = 0 to 3, i = 0 to 11
+     - RW
+     - Cauchy matrix
+     - ``[7:0]`` coefficient of data shard i in parity slot j of table t
+
+Reserved bits read as 0 and are ignored on write. Addresses of ``COEFF`` with
+i of 12 to 15 are unmapped.
+
+The following writes are refused:
+
+- ``STREAM_GEOMETRY`` with k of 0 or above 12, or m above 4,
+- ``FREE_PUSH`` when the list already holds 32 bases,
+- ``COEFF[t]`` when t is the current table select, or when any open segment
+  uses table t.
+
+A new ``STREAM_GEOMETRY`` takes effect at the stream's next segment open.
+Software writes the table that is not selected and then switches
+``TABLE_SELECT``.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in one ``core_clk`` cycle
+     - Outcome
+   * - A ``FREE_PUSH`` and a segment open
+     - Both take effect. The push is refused only if the list held 32 bases
+       before that cycle.
+   * - A ``FREE_PUSH`` to an empty list and a beat waiting for a base
+     - The beat is issued in a later cycle with the pushed base.
+   * - A ``TABLE_SELECT`` write and a segment open
+     - The opening segment latches the old select.
+   * - A ``COEFF`` write and a segment open
+     - Cannot conflict, because a segment only opens with the selected table,
+       which cannot be written.
+   * - A ``STREAM_GEOMETRY`` write and that stream's segment open
+     - The opening segment latches the old k and m.
+   * - A credit pulse and a beat that spends a credit on that port
+     - Both take effect.
+   * - A credit pulse and ``core_rst_n`` in effect
+     - The credit is ignored.
+   * - A read and a write pending together
+     - The write is served first.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and synchronized in its own domain by two
+flip-flops, so it takes effect on the second rising edge of its clock after the
+pin falls and ends on the second rising edge after it rises. No register has an
+asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Every ``core_clk`` register: streams closed, free list emptied, tables,
+       select and geometry to reset values, counters and credits to 0, seal
+       queue emptied. Beats in the pipeline are lost.
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - The AXI4-Lite port alone. The tables, geometry, free list and streams
+       stay as they are.
+
+While either domain is in reset, ``s_axis_tready``, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are 0. While the ``core_clk``
+domain is in reset, every east ``valid`` is 0. A beat that is accepted in the
+first cycle after both resets end is handled normally.
+
+An AXI4-Lite access that is accepted but has no response presented when the
+``core_clk`` domain enters reset completes with SLVERR, and the reset clears
+whatever it did. A ``cfg_rst_n`` pulse alone during an access drops its
+response. The access then took effect once or not at all. Read
+``FREE_COUNT`` or the register itself to learn which.
