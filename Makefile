@@ -15,3 +15,12 @@ help:
 
 include $(sort $(wildcard tools/*.mk))
 -include tb/bench.mk
+
+# Reference model
+.PHONY: model-test model-case
+model-test:
+	python3 tests/test_model.py
+	python3 model/ecs_model.py check tests/cases/model_case.txt
+
+model-case:
+	python3 model/make_cases.py

@@ -244,8 +244,8 @@ length of the write, so the stream's position stays on a sector boundary:
    * - Count 0 or above 8
      - The header and every beat up to and including the next beat with
        ``s_axis_tlast`` are dropped. ``HDR_ERRORS`` counts one.
-   * - ``s_axis_tlast`` on the header beat
-     - The header is dropped. ``HDR_ERRORS`` counts one.
+   * - ``s_axis_tlast`` on the header beat, whatever its count
+     - The header alone is dropped. ``HDR_ERRORS`` counts one.
    * - ``s_axis_tlast`` before the 16·n-th data beat
      - The beat is taken as data. The block then appends zero beats up to the
        declared length, with ``s_axis_tready`` low meanwhile. ``TLAST_ERRORS``
@@ -393,7 +393,8 @@ access to an unmapped address and every refusal below end with SLVERR
      - Cauchy matrix
      - ``[7:0]`` coefficient of data shard i in parity slot j of table t
 
-Reserved bits read as 0 and are ignored on write. Addresses of ``COEFF`` with
+Reserved bits read as 0 and are ignored on write. A read of the write-only
+``FREE_PUSH`` returns 0 with OKAY. Addresses of ``COEFF`` with
 i of 12 to 15 are unmapped.
 
 The following writes are refused:
