@@ -13,7 +13,9 @@ Ports
 
 Every input is sampled and every output is launched on the rising edge of its
 clock. Every port is registered inside the block, with no logic between the pin
-and its flip-flop.
+and its flip-flop, except ``s_axil_bready`` and ``s_axil_rready``. Those two
+end a response in the cycle of the handshake, as AXI4-Lite requires, so they
+pass through the logic that clears ``s_axil_bvalid`` and ``s_axil_rvalid``.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,7 @@ and its flip-flop.
      - 1
      - core
      - One credit returned per cycle high
-   * - ``m_parJ_valid``, J = 0 to NUM_ENGINES-1
+   * - ``m_parJ_valid``, J = 0 to 3
      - out
      - 1
      - core
@@ -248,8 +250,10 @@ length of the write, so the stream's position stays on a sector boundary:
      - The header alone is dropped. ``HDR_ERRORS`` counts one.
    * - ``s_axis_tlast`` before the 16·n-th data beat
      - The beat is taken as data. The block then appends zero beats up to the
-       declared length, with ``s_axis_tready`` low meanwhile. ``TLAST_ERRORS``
-       counts one.
+       declared length. ``s_axis_tready`` is low meanwhile, except that one more
+       beat can be accepted in the cycle after the early ``tlast``. That beat
+       waits in the skid buffer until the padding ends. ``TLAST_ERRORS`` counts
+       one.
    * - No ``s_axis_tlast`` on the 16·n-th data beat
      - The declared beats are taken. The beats that follow, up to and
        including the next one with ``s_axis_tlast``, are dropped.
@@ -272,6 +276,10 @@ many cycles.
 
 East ports
 ----------
+
+All four parity ports exist in every build. With fewer than four engines, ports
+``m_parJ_`` with J of NUM_ENGINES or more present nothing and ignore their
+credits.
 
 Each east port presents a beat by holding its ``valid`` high for one cycle,
 with data and address. It presents a beat only against a credit that the write
@@ -439,9 +447,12 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and synchronized in its own domain by two
-flip-flops, so it takes effect on the second rising edge of its clock after the
-pin falls and ends on the second rising edge after it rises. No register has an
-asynchronous reset.
+flip-flops. No register has an asynchronous reset. Call A the first rising edge
+of the domain's clock after the pin falls, and B the first after it rises. The
+domain is in reset from edge A + 2, which is the first edge that clears its
+registers, to edge B + 1, which is the last. Edge B + 2 is the first normal
+update. An output register that loaded a value at edge A + 1 still presents it
+until edge A + 2.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +471,9 @@ asynchronous reset.
        stay as they are.
 
 While either domain is in reset, ``s_axis_tready``, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are 0. While the ``core_clk``
+``s_axil_wready`` and ``s_axil_arready`` are 0, apart from one ``cfg_clk``
+cycle at the start of a core reset in which an AXI4-Lite ready can still be 1.
+An access accepted then ends with SLVERR. While the ``core_clk``
 domain is in reset, every east ``valid`` is 0. A beat that is accepted in the
 first cycle after both resets end is handled normally.
 
