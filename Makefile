@@ -24,3 +24,46 @@ model-test:
 
 model-case:
 	python3 model/make_cases.py
+
+# Lint at every engine count
+.PHONY: lint
+lint:
+	@for engines in 2 3 4; do \
+	  echo "lint: NUM_ENGINES = $$engines"; \
+	  verilator --lint-only -Wall -GNUM_ENGINES=$$engines --top-module $(TOP) $(RTL_FILES) $(SIM_MODELS) || exit 1; \
+	done
+	TMPDIR=/tmp yosys -q -p "read_slang $(RTL_FILES) $(SIM_MODELS) --top $(TOP); hierarchy -top $(TOP); proc; check -assert"
+
+# Continuous integration steps
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_DIR := build/ci
+.PHONY: ci ci-signoff-function ci-place ci-eqcheck ci-early ci-floorplan-check
+
+ci-signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+
+# Check the placed design: every mode's constraints on its netlist, then macros, placement and supplies
+PLACED_DEF := build/pnr/results/3_place.def
+PLACED_VERILOG := build/pnr/results/3_place.v
+CHECK_VT := LVT RVT SLVT
+ci-place: place
+	@for mode in func shift; do \
+	  NETLIST=$(PLACED_VERILOG) TOP=$(TOP) VT="$(CHECK_VT)" SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc \
+	    sta -no_init -exit constraints/check_constraints.tcl > build/pnr/check_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^check_constraints|^Warning|^Error" build/pnr/check_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$(PLACED_DEF) \
+	  openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
+ci-eqcheck: ci-place
+	$(MAKE) --no-print-directory eqcheck-placed
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early build/pnr/results/3_place.def --out $(CI_DIR)/early
+
+ci-floorplan-check: ci-place
+	$(MAKE) --no-print-directory floorplan-check
+
+ci:
+	bash .ci/run

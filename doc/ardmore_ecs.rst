@@ -75,10 +75,15 @@ free-list entry popped ahead serves every open. The seal queue holds 256
 records, which covers 256 x 64 beats of sealing at k = 1 before the write
 buffer must return a seal credit.
 
-The write buffer grants 16 credits a port. Each credit input is registered
-before its counter, so the block adds one cycle to the credit round trip. At one
-beat a cycle, 16 credits cover a round trip of up to 16 cycles, from the edge
-that launches a beat to the edge that counts its returned credit.
+The write buffer grants 16 credits a port. A credit is spent when the
+sequencer issues a beat at E1 and is counted again one cycle after its return
+pulse, because each credit input is registered before its counter. At one beat
+a cycle, 16 credits therefore sustain a loop of 16 cycles from issue to count.
+A data beat launches two cycles after its issue and a parity beat four, so the
+write buffer has about 14 cycles on ``m_data_`` and about 11 on a parity port
+from the launch of a beat to the return of its credit. The workload run holds
+one beat a cycle with parity credits returned within 11 cycles, and 0.987 with
+returns of up to 12.
 
 Pipeline and latency
 --------------------

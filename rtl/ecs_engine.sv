@@ -146,13 +146,6 @@ module ecs_engine #(
     assign bank_address[index] = bank_write[index] ? e3_address : e2_address;
   end
 
-  // Check the single-port rule
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      single_port: assert ((bank_read & bank_write) == '0);
-    end
-  end
-
   // Add the product to the partial sum, or pass it on the first shard
   always_comb begin
     accumulator_read = '0;

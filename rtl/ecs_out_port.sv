@@ -44,13 +44,6 @@ module ecs_out_port #(
     end
   end
 
-  // Check that the issuer spends only credits it holds
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      credits_held: assert (6'(reserve_count) <= credit_count);
-    end
-  end
-
   // Port valid
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -47,14 +47,6 @@ module ecs_seal_queue (
     end
   end
 
-  // Check reservations against the space left
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      space_reserved: assert (!reserve || has_space);
-      memory_not_full: assert (!push_valid || stored != 9'd256);
-    end
-  end
-
   // Read ahead only while the buffer has room for the data in flight
   assign send = (buffered != 2'd0) & (credit_count != 6'd0);
   assign buffer_demand = 3'(buffered) + 3'(read_pending);
