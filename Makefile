@@ -37,7 +37,7 @@ lint:
 # Continuous integration steps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := build/ci
-.PHONY: ci ci-signoff-function ci-place ci-eqcheck ci-early ci-floorplan-check
+.PHONY: ci ci-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
@@ -56,8 +56,8 @@ ci-place: place
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$(PLACED_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
 
-ci-eqcheck: ci-place
-	$(MAKE) --no-print-directory eqcheck-placed
+ci-equiv: ci-place
+	$(MAKE) --no-print-directory equiv-placed
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/results/3_place.def --out $(CI_DIR)/early

@@ -1,0 +1,56 @@
+# Ardmore-ECS layout settings
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)..)
+
+export DESIGN_NAME = ardmore_ecs
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/ardmore_ecs.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/ardmore_ecs_flow.sdc
+
+# Libraries and corners
+export ASAP7_USE_VT ?= LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+RAM_NAMES = fakeram7_256x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+DIE_WIDTH ?= 276.3
+DIE_HEIGHT ?= 212.3
+CORE_INSET = 1.08
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(shell awk 'BEGIN { print $(CORE_INSET), $(CORE_INSET), \
+  $(DIE_WIDTH) - $(CORE_INSET), $(DIE_HEIGHT) - $(CORE_INSET) }')
+export FOOTPRINT_TCL = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+
+# Macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+
+# Placement, with the cell density of the engine channels kept under 55%
+export PLACE_DENSITY ?= 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)report_place.tcl
+
+# Clock tree
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree is built and repair follows that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
+
+# Global route
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)report_route.tcl
