@@ -20,7 +20,7 @@ asap7_libs = $(foreach vt,$(1),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
 liberty_list = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(1),'$(lib)')))
 comma := ,
 
-.PHONY: synth eqcheck-synth eqcheck-placed sdc-check
+.PHONY: synth equiv-synth equiv-placed sdc-check
 
 # Synthesize
 synth: $(SYNTH_NETLIST)
@@ -46,7 +46,7 @@ sdc-check: $(SYNTH_NETLIST)
 
 # Prove the synthesized netlist equal to the RTL
 # eqcheck refuses paths through symbolic links, so it runs in the real folder with its inputs one level below.
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/synth
 	mkdir -p $(EQ_DIR)/synth/in
 	gatesyn ref --top $(TOP) -G NUM_ENGINES=$(NUM_ENGINES) $(addprefix --lib ,$(call asap7_libs,$(SYNTH_VT))) \
@@ -55,13 +55,13 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/st
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	  -e "s|@LIBERTY@|$(call liberty_list,$(call asap7_libs,$(SYNTH_VT)))|" tools/eqcheck/synth.yaml > $(EQ_DIR)/synth/job.yaml
-	@echo "eqcheck-synth: $(SYNTH_NETLIST) against the RTL"
+	@echo "equiv-synth: $(SYNTH_NETLIST) against the RTL"
 	cd $$(realpath $(EQ_DIR)/synth) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; grep -E "Verdict|error" eqcheck.out; echo "eqcheck-synth: exit $$status"; exit $$status
+	  status=$$?; grep -E "Verdict|error" eqcheck.out; echo "equiv-synth: exit $$status"; exit $$status
 
 # Prove the placed netlist equal to the RTL, in function with scan_en at 0
 # Scan outputs are compared by neither design, and cells without function are taken off the copy.
-eqcheck-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
+equiv-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/placed
 	mkdir -p $(EQ_DIR)/placed/in
 	gatesyn ref --top $(TOP) -G NUM_ENGINES=$(NUM_ENGINES) $(addprefix --lib ,$(call asap7_libs,$(EQ_VT))) \
@@ -71,6 +71,6 @@ eqcheck-placed: $(PLACED_NETLIST) | $(SYNTH_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/placed/in/st
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" \
 	  -e "s|@LIBERTY@|$(call liberty_list,$(call asap7_libs,$(EQ_VT)))|" tools/eqcheck/placed.yaml > $(EQ_DIR)/placed/job.yaml
-	@echo "eqcheck-placed: $(PLACED_NETLIST) against the RTL"
+	@echo "equiv-placed: $(PLACED_NETLIST) against the RTL"
 	cd $$(realpath $(EQ_DIR)/placed) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; grep -E "Verdict|error" eqcheck.out; echo "eqcheck-placed: exit $$status"; exit $$status
+	  status=$$?; grep -E "Verdict|error" eqcheck.out; echo "equiv-placed: exit $$status"; exit $$status

@@ -1,0 +1,81 @@
+# Layout through OpenROAD-flow-scripts, run by laypnr
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+
+PNR_DIR := build/pnr
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_NETLIST ?= build/synth/ardmore_ecs.v
+PNR_SDC ?= constraints/ardmore_ecs_flow.sdc
+PNR_THREADS ?= 8
+
+# Scan flops stay free for sizing. Flops with Q alone have no scan twin.
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
+
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+	SDC_FILE=$(abspath $(PNR_SDC)) \
+	WORK_HOME=$(abspath $(PNR_DIR)) \
+	RESULTS_DIR=$(abspath $(PNR_RESULTS)) \
+	LOG_DIR=$(abspath $(PNR_DIR)/logs) \
+	REPORTS_DIR=$(abspath $(PNR_DIR)/reports) \
+	OBJECTS_DIR=$(abspath $(PNR_DIR)/objects) \
+	DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+PNR_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PNR_LEFS := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PNR_LEF_DIR)/fakeram7_256x256.lef $(PNR_LEF_DIR)/fakeram_256x64.lef
+
+.PHONY: floorplan place grt pnr-images floorplan-check
+
+floorplan: $(PNR_RESULTS)/2_floorplan.def
+place: floorplan $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v
+grt: place $(PNR_RESULTS)/5_1_grt.def
+
+# Stages, each started from the database of the one before
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) flow/config.mk
+	mkdir -p $(PNR_RESULTS) $(PNR_DIR)/logs
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(PNR_SDC))" > $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) do-1_synth
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl \
+		flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
+	$(PNR_FLOW) do-floorplan
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl \
+		flow/pre_detail_place.tcl flow/report_place.tcl
+	$(PNR_FLOW) do-place
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl flow/report_route.tcl
+	rm -f $(PNR_DIR)/reports/congestion*.rpt
+	$(PNR_FLOW) do-cts do-5_1_grt
+
+# DEF and netlist of a stage
+$(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl > $(PNR_DIR)/logs/$*_def.log
+
+$(PNR_RESULTS)/3_place.v: $(PNR_RESULTS)/3_place.odb
+	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_verilog.tcl \
+	  > $(PNR_DIR)/logs/3_place_verilog.log
+
+# Pictures and congestion by region, drawn by OpenROAD from the DEF
+pnr-images: $(PNR_RESULTS)/5_1_grt.def
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_NAME=grt IMAGE_DIR=$(PNR_DIR)/images \
+	  QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/save_images.tcl \
+	  > $(PNR_DIR)/logs/images.log 2>&1 || { tail -20 $(PNR_DIR)/logs/images.log; exit 1; }
+	cat $(PNR_DIR)/images/grt_congestion.rpt
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PNR_RESULTS)/3_place.def
+	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< \
+	  CHECK_CHAINS=$(PNR_RESULTS)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
+	  CHECK_LIMITS=signoff/ardmore_ecs.limits.toml \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
