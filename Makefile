@@ -56,13 +56,13 @@ ci-place: place
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$(PLACED_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
 
-ci-equiv: ci-place
+ci-equiv: place
 	$(MAKE) --no-print-directory equiv-placed
 
-ci-early: ci-place
+ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/pnr/results/3_place.def --out $(CI_DIR)/early
 
-ci-floorplan-check: ci-place
+ci-floorplan-check: place
 	$(MAKE) --no-print-directory floorplan-check
 
 ci:

@@ -191,3 +191,102 @@ Port budgets
 
 Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, and is
 registered inside the block with no logic between the pin and its flip-flop.
+
+Floorplan
+---------
+
+The die is 276.3 um wide and 212.3 um tall, an aspect ratio of 1.30, with the
+core 1.08 um inside it. It is the smallest outline that holds the bands and
+channels below, and the outline is to be fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - West band
+     - 30 um wide
+     - Ingest, sequencer, free list, configuration, the seal-queue macro
+       against the west edge at mid-height, and the AXI4-Lite slave at its
+       north end
+   * - Units
+     - 106.5 um wide, four
+     - Bank a (33.25 um), a 40 um channel for the engine's logic, bank b
+   * - Centre band
+     - 42.1 um tall
+     - Beat broadcast to the four channels and the data-out bus to the east
+       band
+   * - East band
+     - 30.1 um wide
+     - Port registers and credit counters
+
+The width is 2 x 1.08 + 30 + 2 x 106.5 + 1 + 30.1 = 276.3 um, with 1 um between
+the two units of a row. The height is 2 x 1.08 + 2 x 84 + 42.1 = 212.3 um. The
+south row (parity slots 0 and 1) is flush with the south core edge and the north
+row (slots 2 and 3) with the north one. Bank a is mirrored so its pins face east
+and bank b's face west, so both open into the channel that holds their
+read-XOR-write logic. Each row is also flipped so that the read-data pins, and
+with them the parity registers, lie next to the centre band. Each macro has a
+2 um halo, and a 6 um strip in front of each bank's pins is held to 40% cell
+density during global placement.
+
+Ingest pins are on the west edge. The east pins run from south to north as
+``m_par0_``, ``m_par1_``, ``m_data_``, ``m_seal_``, ``m_par2_`` and
+``m_par3_``, so each row's parity buses run east on M6 over their own banks
+and the centre band carries the data-out bus alone. AXI4-Lite, clocks, resets
+and scan are on the north edge.
+
+With 23,046 um2 of macros and 6,589 um2 of cells after placement (scan flops,
+taps and port buffers included) the utilization is 51.5%, against the 52% the
+plan starts from. The centre band then holds cells at 33% density and the
+channels at 14 to 17%.
+
+Power grid and layers
+---------------------
+
+Signals route on M1 to M7. M8 and M9 belong to the chip's grid, so the block's
+grid ends with M7 straps, which are its supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch
+   * - M1, M2
+     - Rails along the rows
+     - 0.018 um
+   * - M5
+     - Vertical straps over the core and over each macro, down to the macros'
+       M4 supply stripes
+     - 0.12 um every 5.4 um
+   * - M6
+     - Horizontal straps
+     - 0.288 um every 10.8 um
+   * - M7
+     - Vertical straps, the block's supply pins
+     - 0.544 um every 10.8 um
+
+M6 straps are twice the usual pitch to leave room for the parity buses that run
+east over the banks. Vias between M6 and M7 are placed at a cut pitch of 0.34
+by 0.08 um, because the default array breaks the V6 spacing rule. Static IR
+drop must stay within 2% of each rail, with 4.5 mW for each 256x256 macro and
+1.2 mW for the seal-queue macro.
+
+Cells and threshold voltages
+----------------------------
+
+``NUM_ENGINES`` is 4. The first full-size synthesis at 4 engines gave 32,320
+cells, of which 9,169 are registers, which is below the planned 47,000, and 4 is
+the largest engine count the plan accepts, so it stays at 4. Each engine with
+its banks is about 4,700 cells, the sequencer 2,870, the configuration 1,990,
+the ingest 1,450 and the free list 1,120. The placed design holds 46,608
+instances, of which 7,359 are taps and the rest logic cells with scan flops, the
+``scan_en`` tree and repair buffers.
+
+The plan takes LVT as the base flavour. Synthesis and repair are given LVT and
+RVT cells and take RVT, which leaks less, wherever timing allows, so 95% of the
+placed logic cells (taps aside) are RVT, flip-flops included. SLVT is not used,
+which keeps the design well inside the limit of 32% SLVT cells. The 7,359 tap
+cells are LVT.

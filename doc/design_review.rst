@@ -4,7 +4,9 @@ Design review findings
 The plan was reviewed against the requirements before design work began. Each
 finding below came with a failing case, and the plan carries its fix. The last
 column names the test or run that covers the finding and says whether it has
-run. Bench runs are named by their plusargs (``test=NAME``).
+run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
+named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
+``make bench-n2`` pass.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +75,9 @@ run. Bench runs are named by their plusargs (``test=NAME``).
      - Serious
      - Case analysis in ``func`` only. In ``shift`` it is an input with a port
        delay on a buffered tree.
-     - The early sign-off run in both modes (CI), and the shift-mode report
-       through the ``scan_en`` tree (after clock tree synthesis, not yet run).
+     - The early sign-off run passes constrained in both modes in CI (run
+       ``ci-1``). The shift-mode report through the ``scan_en`` tree after
+       clock tree synthesis has not run yet.
    * - R9
      - A core reset alone with 16 beats outstanding makes the credit counter
        overflow the write buffer.
@@ -88,17 +91,20 @@ run. Bench runs are named by their plusargs (``test=NAME``).
      - Serious
      - Parity buses run east over their own row, the east pins are ordered
        south to north, and the sequencer sends 8 coefficient bits a slot.
-     - Global routing of the placed design, and the CI floorplan check of the
-       east pin order.
+     - Global routing in run ``grt-1``: centre band 52.9% and bank rows 54.0%
+       on average, but 3 gcell edges still over by one track, so not yet met.
+       The CI floorplan check holds the east pin order.
    * - R11
      - SRAM inputs have 3 to 8 ps of hold margin at FF.
      - Serious
      - The banks' clock pins are attached to the register tree about 60 ps
        ahead of the engine registers, and the channels are 40 um wide.
-     - An FF hold report on every SRAM input after clock tree synthesis (not
-       yet run).
+     - An FF hold report on every SRAM input after clock tree synthesis. Not
+       yet run: the tree is still the stock one, and run ``grt-1`` needed 5,109
+       hold buffers.
    * - R12
      - 52% utilization was measured before scan flops, taps and port buffers.
      - Minor
      - The outline is sized from the placed database with scan flops in.
-     - The CI floorplan check reads utilization from the placed database.
+     - The CI floorplan check reads utilization from the placed database:
+       51.5% in run ``ci-1``.

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. WNS and TNS are setup slack at
+the SS corner in ps. Hold is the worst hold slack over both corners in ps.
+Overflow is global-routing overflow in tracks after repair, and area is the
+standard-cell and macro area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``function-1``
+     - ``ab0ba75``
+     - RTL: sign-off lock, design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function-1.rst <function-1.rst>`_
+   * - ``synth-1``
+     - ``984c378``
+     - Synthesis, 32,432 cells
+     - 0 (estimate)
+     -
+     -
+     -
+     -
+     - 27,891
+     - `synth-1.rst <synth-1.rst>`_
+   * - ``place-0``
+     - before ``845350a``
+     - Global route
+     - +42.0
+     - 0
+     - +9.45
+     - 1
+     - not run
+     - 30,253
+     - `place-0.rst <place-0.rst>`_
+   * - ``ci-1``
+     - ``984c378``
+     - Placement, with the CI checks
+     - +69.4
+     - 0
+     - not judged
+     -
+     -
+     - 29,670
+     - `ci-1.rst <ci-1.rst>`_
+   * - ``grt-1``
+     - ``984c378``
+     - Global route
+     - +44.8
+     - 0
+     - +7.25
+     - 3
+     - not run
+     - 30,228
+     - `grt-1.rst <grt-1.rst>`_
