@@ -69,3 +69,13 @@ standard-cell and macro area in um2.
      - not run
      - 30,228
      - `grt-1.rst <grt-1.rst>`_
+   * - ``netlist-1``
+     - ``e03a3c0``
+     - Sign-off netlist checks on the ``grt-1`` DEF
+     -
+     -
+     -
+     -
+     -
+     -
+     - `netlist-1.rst <netlist-1.rst>`_

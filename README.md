@@ -32,7 +32,7 @@ otherwise.
 | Routing congestion (R10) | no overflow, under 80% | 3 gcell edges over by 1 track; centre band 52.9%, bank rows 54.0% | `grt-1` |
 | SLVT share | at most 32% | 0% | `ci-1` |
 | Static IR drop | within 2% | not run | |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; early run passes; the rest not run | `function-1`, `ci-1` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings and gatesim pass; the early run passes; layout, timing and deck checks not run | `function-1`, `ci-1`, `netlist-1` |
 
 ## Building
 
