@@ -5,10 +5,14 @@ Sign-off's netlist checks, run on the global-routed DEF of ``grt-1`` (commit
 ``984c378``) in place of a final layout, to find faults before detailed
 routing. The checks that need routing, parasitics or a GDS were not run.
 
-The first run failed three checks:
+The first run passed size (32,402 cells against a ceiling of 94,000), equiv
+and rtl, and failed three checks:
 
 ::
 
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  equiv        6 of 6 items passed, 50 s
+   PASS  rtl          6 of 6 items passed, 63 s
    FAIL  structure    4 of 6 items passed, 24 s
            fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axil_bresp[0], s_axil_rresp[0]
            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], ...
@@ -23,13 +27,11 @@ cycles inside a reset, which the interface specification rules out in
 functional operation. In the RTL ``scan_en`` only reaches the clock gates and
 the SRAM enables, but in the scan-inserted netlist it turns every flop into a
 shift register, so the reset was not applied. The bench now keeps ``scan_en`` at
-0 (commit ``e03a3c0``). The second run, with both changes:
+0 (commit ``e03a3c0``). The second run repeated the failed checks, with coverage and mutants, after
+both changes:
 
 ::
 
-   PASS  size         2 of 2 items passed, 22 s
-   PASS  equiv        6 of 6 items passed, 50 s
-   PASS  rtl          6 of 6 items passed, 63 s
    PASS  structure    7 of 7 items passed, 26 s
    PASS  crossings    6 of 6 items passed, 63 s
    PASS  coverage     3 of 3 items passed, 63 s
