@@ -67,3 +67,9 @@ ci-floorplan-check: place
 
 ci:
 	bash .ci/run
+
+# SLVT share of the logic cells
+VT_DEF ?= $(PLACED_DEF)
+.PHONY: vt-share
+vt-share:
+	python3 scripts/check_vt_share.py $(VT_DEF)
