@@ -1,0 +1,357 @@
+Ardmore-ECS integration
+=======================
+
+Ardmore-ECS is handed to the chip as one hard block, ``ardmore_ecs``, 276.3 um
+wide and 212.3 um tall. It is routed on M1 to M7 and holds its nine SRAM macros
+inside. You place it as a block, connect the chip's grid on M8 to its M7 supply
+straps, and route to its pins at the west, east and north edges. The block is
+designed for 1.0 GHz on ``core_clk`` at the SS corner. Its ports, registers and
+resets are specified in the interface specification (Ardmore-ECS interface).
+
+Views
+-----
+
+Every view is written from the final routed database into ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``ardmore_ecs.gds``
+     - The routed layout, streamed from its DEF with the kit's cell layouts. It
+       equals the GDS that the layout flow writes and sign-off reads.
+   * - LEF
+     - ``ardmore_ecs.lef``
+     - Abstract of class ``BLOCK``: signal pins, the ``VDD`` and ``VSS`` straps
+       on M7, and M1 to M7 blocked over the whole outline.
+   * - Liberty
+     - ``ardmore_ecs_ss.lib``, ``ardmore_ecs_ff.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
+       in a session that held that corner alone.
+   * - Netlist
+     - ``ardmore_ecs.v``
+     - The scan-inserted netlist of the routed design, without taps, fillers
+       and decaps.
+   * - Scan chains
+     - ``ardmore_ecs_scan_chains.txt``
+     - The 16 chains, each from its ``scan_in`` bit through its flops in order
+       to its ``scan_out`` bit.
+   * - SPEF
+     - ``ardmore_ecs.spef``
+     - Resistance, capacitance and coupling of every routed net, extracted with
+       the kit's rules. The kit has one set of rules, so the file serves both
+       corners.
+   * - SDC
+     - ``ardmore_ecs_func.sdc``, ``ardmore_ecs_shift.sdc``
+     - The sign-off constraints of each mode, written out by the timer after
+       it read them on the routed design. Times are in ps and loads in fF.
+
+The netlist, SPEF and SDC let you time the block alone. The SDC names internal
+register pins, so it applies to that netlist and not to the Liberty model.
+
+Building the views
+------------------
+
+``make views`` writes every view, checks them all and lists the files. Each
+view also has a target of its own: ``views-gds``, ``views-lef``,
+``views-lib``, ``views-netlist``, ``views-spef`` and ``views-sdc``. The views
+are written one session at a time with 4 threads (``VIEWS_THREADS``). Writing
+and checking every view of the full block takes a little over two minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``VIEWS_ODB``
+     - ``build/pnr/results/6_final.odb``
+     - Routed database
+   * - ``VIEWS_DEF``
+     - the DEF beside ``VIEWS_ODB``
+     - DEF of the same database, for the GDS
+   * - ``VIEWS_CHAINS``
+     - ``build/pnr/results/scan_chains.txt``
+     - Chain file that the layout flow wrote with the database
+   * - ``VIEWS_ESTIMATE``
+     - 0
+     - With 1, a database without routed wires gets a SPEF estimated from its
+       global routes. With 0 the SPEF target refuses such a database.
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - Folder of the views, their logs and the checks' files
+
+``make views-check`` reads the views as you will and fails on the first
+problem:
+
+- The GDS has the one top cell ``ardmore_ecs`` inside the die, and no empty
+  cell but the SRAM macros. Where the flow's GDS lies beside the DEF, the two
+  must be equal (``strmcmp``).
+- OpenROAD reads the LEF with both models and links a parent that holds the
+  block. The outline equals the die of the DEF, every signal pin touches the
+  outline, ``VDD`` and ``VSS`` are on M7, and each model has exactly the LEF's
+  1,908 signal pins.
+- OpenSTA reads the two models as two corners of one session without a
+  warning, and every clock-to-output delay, early and late, is shorter at FF
+  than at SS. A fast model that took the slow delays fails here.
+- OpenSTA reads the netlist with the SPEF and each mode's SDC at both corners,
+  and reports the worst slacks. Every chain of the chain file starts and ends
+  at its ports and runs through scan flops of the netlist, and the chains hold
+  every flop.
+
+``make views-check-bad`` runs the last three checks on a fast model with the
+slow delays, on an abstract whose ground straps are moved to M6 and on a chain
+file with one flop renamed, and passes only if each of them fails. To shift
+through every chain of the netlist view in the simulator, run ``make
+scan-shift SCAN_NETLIST=build/views/ardmore_ecs.v
+SCAN_CHAINS=build/views/ardmore_ecs_scan_chains.txt``.
+
+Pins
+----
+
+Signal pins are 24 nm wide and reach 84 nm into the outline, on M4 at the
+west and east edges and on M5 at the north edge. No pin is on the south edge.
+The positions below are the pins' centres, in um from the south-west corner.
+The LEF gives every pin exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - From
+     - To
+   * - West
+     - M4
+     - ``s_axis_``, in two groups south and north of the seal-queue macro
+     - 259
+     - y 1.4
+     - y 210.8
+   * - East
+     - M4
+     - ``m_par0_``
+     - 288
+     - y 6.2
+     - y 45.5
+   * - East
+     - M4
+     - ``m_par1_``
+     - 288
+     - y 45.7
+     - y 85.0
+   * - East
+     - M4
+     - ``m_data_``
+     - 288
+     - y 85.1
+     - y 119.2
+   * - East
+     - M4
+     - ``m_seal_``
+     - 66
+     - y 119.3
+     - y 127.1
+   * - East
+     - M4
+     - ``m_par2_``
+     - 288
+     - y 127.2
+     - y 166.6
+   * - East
+     - M4
+     - ``m_par3_``
+     - 288
+     - y 166.7
+     - y 206.1
+   * - North
+     - M5
+     - ``s_axil_``
+     - 106
+     - x 1.2
+     - x 30.9
+   * - North
+     - M5
+     - ``scan_in``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``core_clk``,
+       ``core_rst_n``, ``scan_out``, in that order
+     - 37
+     - x 64.9
+     - x 103.8
+
+Power
+-----
+
+The block's grid ends with vertical M7 straps, which are its supply pins. Its
+rails and straps below M7 are internal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - Width
+     - Pitch
+     - First strap, left edge
+     - Extent in y
+   * - ``VDD``
+     - 26 on M7
+     - 0.544 um
+     - 10.8 um
+     - x 3.608 um
+     - 1.071 to 211.149 um
+   * - ``VSS``
+     - 26 on M7
+     - 0.544 um
+     - 10.8 um
+     - x 2.808 um
+     - 1.071 to 211.149 um
+
+Run the chip's M8 straps across the block and drop V7 vias onto each strap.
+The block draws nothing on M8 or M9. The static IR drop limit of 2% for each
+rail covers the chip's grid and the block's own grid together, because their
+drops add, so your grid must leave room for the block's own drop.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 1.0 ns
+     - Main clock
+   * - ``cfg_clk``
+     - 2.0 ns
+     - ``core_clk`` divided by 2 in the chip's clock controller, with rising
+       edges aligned
+
+The block times the paths between the two domains as one synchronous pair and
+has no synchronizer between them. You must define ``cfg_clk`` as a clock
+generated from ``core_clk`` at your divider, and keep the two pins' rising
+edges aligned within your skew budget. In shift mode both pins carry the same
+5 ns clock.
+
+The models carry the block's clock tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each clock pin, and every arc counts from the clock
+pin. Time the block with propagated clocks, and balance your tree against its
+insertion delay. With ideal clocks the timer takes the tree's delay off every
+arc of the model.
+
+Timing models
+-------------
+
+Each model is written from the functional constraints without their port
+drivers, because your design drives the pins. ``scan_en`` is left free, so that
+the models also carry its setup and hold checks for shift mode. Every other arc
+is the one of the functional mode, so hold ``scan_en`` at 0 by case analysis in
+your functional mode.
+
+The arcs carry no derate and no clock uncertainty. Apply your own to the block
+as to any cell. The ``minimum_period`` of ``core_clk`` is the block's own
+register-to-register limit and includes its sign-off derates (5% on cells and
+nets, 10% on the SRAM macros) and its setup uncertainty of 30 ps.
+
+Some pins have no arc, because the block never reads or changes them. The
+inputs ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and
+``s_axil_wdata[31:20]`` have no setup check, and the outputs
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are always 0 and have no
+clock-to-output arc.
+
+Port budgets
+------------
+
+The block was signed off with these input and output delays (Ardmore-ECS block
+specification, section Port budgets). Each counts from
+the clock edge at the block's registers, which is the edge at the clock pin
+plus the insertion delay of the model. Your logic may take the budget outside
+the block, and must not change an input before that edge (a minimum delay
+of 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``s_axis_``
+     - ``core_clk``
+     - 450 ps
+   * - ``m_data_``, ``m_parN_``, ``m_seal_``, credits included
+     - ``core_clk``
+     - 400 ps
+   * - ``s_axil_``
+     - ``cfg_clk``
+     - 1.0 ns
+   * - ``scan_in``, ``scan_out`` and ``scan_en`` in function
+     - ``core_clk``, and ``cfg_clk`` for chain 15
+     - 40% of the period
+   * - Every port in shift
+     - as in function
+     - 40% of the 5 ns period
+
+Sign-off drove every input with ``BUFx4_ASAP7_75t_L`` and loaded every output
+with 5 fF. Every port but ``s_axil_bready`` and ``s_axil_rready`` meets a
+flip-flop inside the block with no logic in between.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins.
+Each enters a two-flop synchronizer in its own domain, and no register has an
+asynchronous reset, so you may assert and release both at any time. Hold
+``core_rst_n`` low for at least 4 ``core_clk`` cycles and ``cfg_rst_n`` for at
+least 4 ``cfg_clk`` cycles, with the clock running. The block times each
+reset from its pin to the synchronizer's first stage within 1.0 ns and has no
+hold check there. What each reset clears is given in the interface
+specification (Ardmore-ECS interface, section Resets).
+
+Scan
+----
+
+Every flop of the block is a scan flop in one of 16 chains. Chains 0 to 14
+hold the ``core_clk`` flops (605 or 606 each in the current layout) and chain
+15 holds the 89 ``cfg_clk`` flops. Chain N runs from ``scan_in[N]`` to
+``scan_out[N]``, and the chain file lists its flops in shift order. Each scan
+flop has an inverted output, so every flop inverts the bit that it passes on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - Function
+     - 0
+     - ``core_clk`` at 1.0 ns, ``cfg_clk`` at 2.0 ns
+   * - Shift
+     - 1
+     - Both pins at 5 ns, one clock
+
+While ``scan_en`` is 1 the block's clock gates pass the clock and the SRAM
+macros are disabled. ``scan_en`` is buffered as a tree inside the block.
+
+What the views leave out
+------------------------
+
+- The SRAM macros (``fakeram7_256x256`` and ``fakeram_256x64``) have no layout
+  in the kit, so they are empty cells in the GDS. DRC and LVS of the chip do not
+  see inside them.
+- The SRAM macros have a typical timing view alone, which the block uses at
+  both corners with a 10% derate. Figures on paths through the macros are
+  estimates.
+- The models carry timing alone, with no power. Their ``area`` is that of the
+  block's cells and macros, not of its outline, which the LEF gives.
+- The abstract carries no antenna figures. The kit's technology LEF has no
+  antenna rules either.
+- The netlist leaves out taps, fillers and decaps, and has no supply pins, so
+  it does not serve LVS.
+- The SPEF comes from the kit's single set of extraction rules, so the FF
+  corner uses the same parasitics as SS.
+- Nothing is routed over the block below M8.
