@@ -73,3 +73,22 @@ VT_DEF ?= $(PLACED_DEF)
 .PHONY: vt-share
 vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
+
+# Full build to GDS, the hand-off views, sign-off and the project's own checks
+FINAL_DEF := build/pnr/final/6_final.def
+FINAL_NETLIST := build/pnr/results/6_final.v
+.PHONY: signoff own-checks
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	$(MAKE) --no-print-directory reset-x || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check || failed=1; \
+	echo "own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed

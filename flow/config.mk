@@ -43,14 +43,33 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)report_place.tcl
 
 # Clock tree
+# The tree is built of LVT buffers, which take its insertion delay at SS from
+# about 410 to 310 ps, and its skew is bounded so that the port registers stay
+# near the mean arrival. The SRAM clock pins are taken off the tree before it
+# is built and hung on it afterwards.
+export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
+export CTS_ARGS = -max_skew 30 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 # Port budgets count from the mean clock arrival, so the constraints are read
 # again once the tree is built and repair follows that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
+# Hold is repaired to 5 ps after the tree and on global routes, where the
+# wires are estimates. post_route.tcl repairs to 8 ps on extracted wires.
+export HOLD_SLACK_MARGIN = 5
+
 # Global route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)report_route.tcl
+
+# Repair on global routes runs in post_grt.tcl, where hold buffers go only to
+# the ends that miss hold
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_grt.tcl
+
+# Detailed route
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)post_route.tcl

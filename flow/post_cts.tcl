@@ -1,10 +1,21 @@
-# Timing repair after the clock tree
+# Clock taps and timing repair after the clock tree
+
+source [file join [file dirname [info script]] clock_taps.tcl]
+detailed_placement
 
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Report SRAM hold before repair
+source [file join [file dirname [info script]] report_sram_hold.tcl]
+
+# Repair setup, and hold only where it is missed
+repair_timing_helper -hold_missed_only
 detailed_placement
 check_placement -verbose
+
+# Count the hold buffers at the banks
+set ::hold_buffer_stage 4_cts
+source [file join [file dirname [info script]] report_hold_buffers.tcl]
