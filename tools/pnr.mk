@@ -6,6 +6,7 @@ OPENROAD ?= $(shell command -v openroad)
 
 PNR_DIR := build/pnr
 PNR_RESULTS := $(PNR_DIR)/results
+PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= build/synth/ardmore_ecs.v
 PNR_SDC ?= constraints/ardmore_ecs_flow.sdc
 PNR_THREADS ?= 8
@@ -32,11 +33,14 @@ PNR_LEFS := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PNR_LEF_DIR)/fakeram7_256x256.lef $(PNR_LEF_DIR)/fakeram_256x64.lef
 
-.PHONY: floorplan place grt pnr-images floorplan-check
+.PHONY: floorplan place cts grt route final pnr-images floorplan-check
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 place: floorplan $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v
-grt: place $(PNR_RESULTS)/5_1_grt.def
+cts: place $(PNR_RESULTS)/4_cts.def
+grt: cts $(PNR_RESULTS)/5_1_grt.def
+route: grt $(PNR_RESULTS)/5_route.def
+final: route $(PNR_FINAL)/6_final.def $(PNR_FINAL)/6_final.gds
 
 # Stages, each started from the database of the one before
 $(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) flow/config.mk
@@ -53,9 +57,29 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl 
 		flow/pre_detail_place.tcl flow/report_place.tcl
 	$(PNR_FLOW) do-place
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/3_place.odb flow/post_cts.tcl flow/report_route.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_taps.tcl \
+		flow/post_cts.tcl flow/report_sram_hold.tcl flow/report_hold_buffers.tcl
+	$(PNR_FLOW) do-cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/fastroute.tcl flow/post_grt.tcl flow/report_route.tcl \
+		flow/report_hold_buffers.tcl
 	rm -f $(PNR_DIR)/reports/congestion*.rpt
-	$(PNR_FLOW) do-cts do-5_1_grt
+	$(PNR_FLOW) do-5_1_grt
+
+# Detailed routing starts only from a global route that the repair left
+# without overflow (no GRT-9010 after its last incremental route)
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/post_route.tcl
+	awk '/Routing the repaired nets/ { last = 1 } last && /GRT-9010/ { print; bad = 1 } \
+	  END { exit bad }' $(PNR_DIR)/logs/5_1_grt.log
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report, netlist and GDS, copied to where sign-off reads them
+$(PNR_RESULTS)/6_final.def: $(PNR_RESULTS)/5_route.odb
+	$(PNR_FLOW) do-finish do-gds
+
+$(PNR_FINAL)/6_final.%: $(PNR_RESULTS)/6_final.def
+	mkdir -p $(PNR_FINAL)
+	cp $(PNR_RESULTS)/6_final.$* $@
 
 # DEF and netlist of a stage
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb
