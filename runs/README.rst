@@ -79,3 +79,13 @@ standard-cell and macro area in um2.
      -
      -
      - `netlist-1.rst <netlist-1.rst>`_
+   * - ``route-1``
+     - ``8121ab9``
+     - GDS
+     - +101.7
+     - 0
+     - +3.6
+     - 0
+     - 0 (router)
+     - 29,402
+     - `route-1.rst <route-1.rst>`_
