@@ -9,7 +9,7 @@ PNR_RESULTS := $(PNR_DIR)/results
 PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= build/synth/ardmore_ecs.v
 PNR_SDC ?= constraints/ardmore_ecs_flow.sdc
-PNR_THREADS ?= 8
+PNR_THREADS ?= 6
 
 # Scan flops stay free for sizing. Flops with Q alone have no scan twin.
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
