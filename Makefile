@@ -40,7 +40,7 @@ CI_DIR := build/ci
 .PHONY: ci ci-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 # Check the placed design: every mode's constraints on its netlist, then macros, placement and supplies
 PLACED_DEF := build/pnr/results/3_place.def

@@ -290,3 +290,43 @@ RVT cells and take RVT, which leaks less, wherever timing allows, so 95% of the
 placed logic cells (taps aside) are RVT, flip-flops included. SLVT is not used,
 which keeps the design well inside the limit of 32% SLVT cells. The 7,359 tap
 cells are LVT.
+
+Clock tree
+----------
+
+The ``core_clk`` tree is built of LVT buffers with a skew bound of 30 ps, and
+the clock wires are estimated on M5. Its insertion delay at SS is 301 to
+326 ps, with a mean arrival of 289 ps at SS and 180 ps at FF.
+
+Every SRAM input must hold for 50 ps against a register of its own engine, and
+the two are clocked on the same edge. The nine SRAM clock pins are therefore
+taken off the clock net before the tree is built, so the tree builder does not
+balance them against the registers. Afterwards each pin is hung on an ungated
+trunk of the register tree through its own line of repeaters, aimed to arrive
+60 ps ahead of the registers that feed it at the FF corner. The SRAM clock
+pins lie at the banks' outer corners, 70 to 190 um from a trunk that is early
+enough, so the leads reached 28 to 58 ps at FF. Every SRAM input still meets
+hold at FF without a buffer, and setup from the product register to the write
+data keeps over 700 ps.
+
+``cfg_clk`` has 89 registers and a far smaller tree than ``core_clk``, although
+the two arrive at the pins with their rising edges aligned. A chain of 12
+buffers at its root brings its registers near the mean arrival of
+``core_clk``, so that the paths between the domains need few hold buffers. The
+chain slows more than the tree from FF to SS, so ``cfg_clk`` arrives 21 ps late
+at SS and 7 ps early at FF.
+
+Hold is repaired only on the ends that miss it, to 5 ps after the tree and on
+global routes and to 8 ps on extracted routes. The routed design has 1,497 hold
+buffers, none of them on an SRAM input. Of these, 632 serve the ingest data
+registers, whose input delay has a minimum of 0.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ab0ba75``, the last to change ``rtl/``, and the
+outline with it at 276.3 by 212.3 um. From here on a functional change is made
+as an ECO: the frozen RTL and scripts stay as they are so that ``make``
+rebuilds the frozen database, and the change is a patch under ``eco/`` with a
+script on that database and its own sign-off configuration. CI runs coverage
+with the bench from the freeze on.

@@ -76,8 +76,9 @@ named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
      - Case analysis in ``func`` only. In ``shift`` it is an input with a port
        delay on a buffered tree.
      - The early sign-off run passes constrained in both modes in CI (run
-       ``ci-1``). The shift-mode report through the ``scan_en`` tree after
-       clock tree synthesis has not run yet.
+       ``ci-1``). On the routed design, shift-mode setup at SS is +935.7 ps
+       and hold +3.6 ps at FF and +24.7 ps at SS, through the ``scan_en`` tree
+       of 1,004 buffers (run ``route-1``).
    * - R9
      - A core reset alone with 16 beats outstanding makes the credit counter
        overflow the write buffer.
@@ -92,16 +93,20 @@ named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
      - Parity buses run east over their own row, the east pins are ordered
        south to north, and the sequencer sends 8 coefficient bits a slot.
      - Global routing in run ``grt-1``: centre band 52.9% and bank rows 54.0%
-       on average, but 3 gcell edges still over by one track, so not yet met.
-       The CI floorplan check holds the east pin order.
+       on average, with 3 gcell edges over by one track. With the planned clock
+       tree (run ``route-1``) global routing ends without overflow and detailed
+       routing without violations. The CI floorplan check holds the east pin
+       order.
    * - R11
      - SRAM inputs have 3 to 8 ps of hold margin at FF.
      - Serious
      - The banks' clock pins are attached to the register tree about 60 ps
        ahead of the engine registers, and the channels are 40 um wide.
-     - An FF hold report on every SRAM input after clock tree synthesis. Not
-       yet run: the tree is still the stock one, and run ``grt-1`` needed 5,109
-       hold buffers.
+     - The FF hold report after the tree and before repair (run ``route-1``):
+       all 2,202 SRAM inputs meet hold, the worst bank input by 19 ps. The
+       clock leads reached 28 to 58 ps rather than 60. The routed design has
+       1,497 hold buffers, 596 within 10 um of a bank and none on an SRAM
+       input, and the channels hold cells at 14 to 19% density.
    * - R12
      - 52% utilization was measured before scan flops, taps and port buffers.
      - Minor
