@@ -89,3 +89,23 @@ standard-cell and macro area in um2.
      - 0 (router)
      - 29,402
      - `route-1.rst <route-1.rst>`_
+   * - ``signoff-1``
+     - ``5f59e04``
+     - Whole sign-off: every check but ``record`` passes
+     - +101.7
+     - 0
+     - +3.56
+     - 0
+     - 0
+     - 29,736
+     - `signoff-1.rst <signoff-1.rst>`_
+   * - ``signoff-2``
+     - ``5f59e04``
+     - Whole sign-off, recorded: SIGNOFF PASS
+     - +101.7
+     - 0
+     - +3.56
+     - 0
+     - 0
+     - 29,736
+     - `signoff-2.rst <signoff-2.rst>`_

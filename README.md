@@ -14,25 +14,31 @@ The block specification is `doc/ardmore_ecs.rst`, the ports and registers are in
 
 ## Status
 
-The design is placed and globally routed at full size. It is not yet routed in
-detail and not signed off. Figures come from the runs in
-[runs/README.rst](runs/README.rst), on commit `984c378` unless the row says
-otherwise.
+The design is routed at full size and signed off: `signoff run` gives SIGNOFF
+PASS on the layout of run `route-1` (run `signoff-2`, on the files of commit
+`5f59e04`), and the project's own checks pass on it. `make final` rebuilds that
+layout byte for byte from a clean checkout. Figures come from the runs in
+[runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `core_clk` at SS | 1.0 GHz | setup slack +69.4 ps after placement, +44.8 ps at global route | `ci-1`, `grt-1` |
-| Hold at SS and FF | met | +7.25 ps at global route, after 5,109 hold buffers | `grt-1` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.987 | `function-1` (`ab0ba75`) |
-| Data latency | at most 5 cycles | 3 | `function-1` (`ab0ba75`) |
-| Parity latency | at most 7 cycles | 5 | `function-1` (`ab0ba75`) |
-| Cells | about 47,000 | 32,432 synthesized at 4 engines; 44,826 at global route, plus 7,359 taps and 9 macros | `synth-1`, `grt-1` |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +101.7 ps, worst of both modes and all corners | `signoff-1` |
+| Hold at SS and FF | met | +3.56 ps, worst of both modes and all corners | `signoff-1` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.987 | `signoff-1` |
+| Data latency | at most 5 cycles | 3 | `signoff-1` |
+| Parity latency | at most 7 cycles | 5 | `signoff-1` |
+| Static IR drop | within 2% per rail | 0.73% VDD, 0.69% VSS | `signoff-1` |
+| Cells | about 47,000 | 32,423 synthesized at 4 engines; 41,034 logic cells routed, plus taps and fill | `synth-1`, `route-1` |
 | Utilization at start | 52% | 51.5% after placement | `ci-1` |
-| Outline aspect ratio | about 1.3 | 1.30 (276.3 x 212.3 um) | `ci-1` |
-| Routing congestion (R10) | no overflow, under 80% | 3 gcell edges over by 1 track; centre band 52.9%, bank rows 54.0% | `grt-1` |
-| SLVT share | at most 32% | 0% | `ci-1` |
-| Static IR drop | within 2% | not run | |
-| Sign-off (`signoff run`) | SIGNOFF PASS | lock, design, bench, coverage, mutants, size, equiv, rtl, structure, crossings and gatesim pass; the early run passes; layout, timing and deck checks not run | `function-1`, `ci-1`, `netlist-1` |
+| Outline | about 1.3 times as wide as tall | 276.3 x 212.3 um, 1.30 | `ci-1` |
+| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-1` |
+| SRAM hold without buffers (R11) | every input | 2,202 of 2,202 at FF before repair | `route-1` |
+| SLVT share | at most 32% | 0% | `route-1` |
+| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-1` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff-2` |
+
+The SRAM macros have a typical timing view alone, so every figure on their
+paths is an estimate.
 
 ## Building
 
@@ -48,13 +54,19 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make bench`, `make bench-n2` | Testbench runs in Verilator, at 4 and at 2 engines |
 | `make lint` | Lint at 2, 3 and 4 engines |
 | `make synth` | Synthesized netlist `build/synth/ardmore_ecs.v` |
-| `make floorplan place grt` | Layout databases and DEF in `build/pnr/results/` |
-| `make floorplan-check` | The placed design against the floorplan and scan targets |
+| `make floorplan place cts grt route` | Layout databases and DEF of each stage in `build/pnr/results/` |
+| `make final` | Routed DEF and GDS in `build/pnr/final/` |
+| `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, scan netlist and chains, SPEF, SDC |
+| `make floorplan-check`, `make vt-share` | The placed design against the floorplan, scan and SLVT targets |
+| `make scan-shift`, `make reset-x` | Scan shift through every chain, and no unknown control output after reset |
+| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run` and the project's own checks |
 | `make ci` | The CI steps below |
 
 The test command that CI runs is `bash .ci/run`. It runs the model tests,
-`signoff run signoff/ardmore_ecs.toml --only lock,design,bench,mutants`, the flow
+`signoff run signoff/ardmore_ecs.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its checks (every constraint matches an object, no
 unconstrained endpoint, macros legal, every supply pin connected), equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the
-floorplan check, and ends with a line `N passed, N failed`.
+floorplan, SLVT, scan shift and reset checks, and ends with a line
+`N passed, N failed`. Integration notes for the chip team are in
+`doc/integration.rst`.
