@@ -8,8 +8,8 @@ shards on the fly, and sends data beats, parity beats and a 64-bit remap record
 for every sealed segment to the write buffer on its east side. It is one flat
 ASAP7 block, ``ardmore_ecs``, closed at 1.0 GHz on ``core_clk`` at the SS
 corner (0.63 V, 100 C), with nine SRAM macros. The ports, registers and the
-outcome of every collision are given in the interface specification
-(``doc/interface.rst``).
+outcome of every collision are given in the Ardmore-ECS interface
+specification.
 
 Units
 -----

@@ -8,9 +8,10 @@ buffer. It is one flat ASAP7 block at 1.0 GHz with nine SRAM macros.
 
 ![Placed design: banks in two rows around their channels, logic in the centre band and channels](runs/images/placement.png)
 
-The block specification is `doc/ardmore_ecs.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with their tests are in
-`doc/design_review.rst`.
+The documents are in `doc/`: the Ardmore-ECS block specification, the
+Ardmore-ECS interface (every port and register), the design review findings
+with their tests, the verification page, the reference model and the
+integration notes for the chip team.
 
 ## Status
 
@@ -68,5 +69,4 @@ through global placement with its checks (every constraint matches an object, no
 unconstrained endpoint, macros legal, every supply pin connected), equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the
 floorplan, SLVT, scan shift and reset checks, and ends with a line
-`N passed, N failed`. Integration notes for the chip team are in
-`doc/integration.rst`.
+`N passed, N failed`.
