@@ -109,3 +109,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,736
      - `signoff-2.rst <signoff-2.rst>`_
+   * - ``signoff-3``
+     - ``3b564a4``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +101.7
+     - 0
+     - +3.56
+     - 0
+     - 0
+     - 29,736
+     - `signoff-3.rst <signoff-3.rst>`_

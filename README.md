@@ -15,10 +15,10 @@ integration notes for the chip team.
 
 ## Status
 
-The design is routed at full size and signed off: `signoff run` gives SIGNOFF
-PASS on the layout of run `route-1` (run `signoff-2`, on the files of commit
-`5f59e04`), and the project's own checks pass on it. `make final` rebuilds that
-layout byte for byte from a clean checkout. Figures come from the runs in
+The design is routed at full size and signed off. `make signoff` from a clean
+checkout of commit `3b564a4` rebuilt the layout of run `route-1` byte for byte,
+and `signoff run` gave SIGNOFF PASS on it with every one of the project's own
+checks passing (run `signoff-3`). Figures come from the runs in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
@@ -36,7 +36,7 @@ layout byte for byte from a clean checkout. Figures come from the runs in
 | SRAM hold without buffers (R11) | every input | 2,202 of 2,202 at FF before repair | `route-1` |
 | SLVT share | at most 32% | 0% | `route-1` |
 | Layers | M1 to M7, grid ending on M7 | as specified | `signoff-1` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff-2` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff-3` |
 
 The SRAM macros have a typical timing view alone, so every figure on their
 paths is an estimate.
