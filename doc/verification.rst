@@ -115,3 +115,31 @@ Two short checks of the project's own run in CI after placement:
   while valid) is unknown, through 300 idle cycles, a register read, a refill
   and a one-sector write. A copy of the ingest with one valid bit's reset
   removed fails (``make reset-x-bad``).
+
+Targets outside sign-off
+------------------------
+
+Sign-off measures timing, clock skew at the port registers, insertion delay,
+clock-pin slew, IR drop, power and the bench figures itself, so no script of
+the project repeats them. The constraints set no slew limit on clock paths, so
+no clock-path slew script is needed. The project's own checks cover the targets
+that the command does not judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - Utilization near 52%, aspect ratio about 1.3, bands, channels, keep-outs,
+       pin sides and the east pin order, macro orientation, chains, routing
+       layers
+     - ``make floorplan-check``
+   * - SLVT at most 32% of cells
+     - ``make vt-share``
+   * - Every scan chain shifts
+     - ``make scan-shift``
+   * - No control output unknown after reset
+     - ``make reset-x``
+
+Each was seen to fail on a bad input, as the run records and the sections above
+describe.
