@@ -65,6 +65,11 @@ pass through the logic that clears ``s_axil_bvalid`` and ``s_axil_rvalid``.
      - 1
      - core
      - Last beat of a write
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - core
+     - Header marker, 1 on a header beat and 0 on a data beat
    * - ``m_data_valid``
      - out
      - 1
@@ -120,6 +125,12 @@ pass through the logic that clears ``s_axil_bvalid`` and ``s_axil_rvalid``.
      - 1
      - core
      - One credit returned per cycle high
+   * - ``m_credit_enable``
+     - out
+     - 1
+     - core
+     - 1 while the block counts the credits of every east port, driven from a
+       flip-flop
    * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
      - in, out, in
      -
@@ -220,8 +231,9 @@ Ingest
 ------
 
 A write is one header beat followed by its data beats, with ``s_axis_tlast``
-on the last data beat. A beat is accepted on a rising edge of ``core_clk`` at
-which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
+on the last data beat. The header beat carries ``s_axis_tuser`` = 1 and every
+data beat ``s_axis_tuser`` = 0. A beat is accepted on a rising edge of
+``core_clk`` at which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -236,13 +248,21 @@ which ``s_axis_tvalid`` and ``s_axis_tready`` are both 1.
      - Reserved, ignored
 
 A legal write carries 16·n data beats. The header's count always sets the
-length of the write, so the stream's position stays on a sector boundary:
+length of the write, so the stream's position stays on a sector boundary. The
+block reads ``s_axis_tuser`` only where it expects a header, and ignores it on
+every other beat:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+   * - ``s_axis_tuser`` = 0 where a header is expected
+     - The beat is dropped, and so is every beat after it up to the next beat
+       with ``s_axis_tuser`` = 1, which is taken as a header. ``HDR_ERRORS``
+       counts one for the run of dropped beats, except for a run that begins
+       with the first beat accepted after a core reset, which is the rest of
+       the write that the reset interrupted.
    * - Count 0 or above 8
      - The header and every beat up to and including the next beat with
        ``s_axis_tlast`` are dropped. ``HDR_ERRORS`` counts one.
@@ -258,6 +278,11 @@ length of the write, so the stream's position stays on a sector boundary:
      - The declared beats are taken. The beats that follow, up to and
        including the next one with ``s_axis_tlast``, are dropped.
        ``TLAST_ERRORS`` counts one.
+
+A data beat is therefore never taken as a header. The sender keeps a beat
+valid across a core reset, as AXI4-Stream requires, and the block expects a
+header once the reset ends, so the rest of an interrupted write is dropped by
+the first rule and the next write is handled normally.
 
 ``s_axis_tready`` is low while either reset is active, for the cycles of a
 dropped or padded write's gaps, while the next data beat cannot be issued, and
@@ -284,11 +309,28 @@ credits.
 Each east port presents a beat by holding its ``valid`` high for one cycle,
 with data and address. It presents a beat only against a credit that the write
 buffer has granted. The write buffer grants a credit by holding the port's
-``credit`` input high for one cycle; a port holds at most 63 credits, and
-credits past that are lost. Every credit count is 0 after ``core_rst_n``, and
-``credit`` inputs are ignored while the ``core_clk`` domain is in reset. The
-write buffer therefore grants its credits (16 per port at full rate) again after
-every reset of the block.
+``credit`` input high for one cycle. A port holds at most 63 credits, and
+credits past that are lost.
+
+``m_credit_enable`` tells the write buffer whether its credits count. A
+``credit`` input that is 1 at a rising edge of ``core_clk`` is counted when
+``m_credit_enable`` is also 1 at that edge, and is ignored when it is 0.
+``m_credit_enable`` falls at the first edge of a core reset and rises one edge
+after the last (see Resets), and every credit count is 0 whenever it is 0. The
+write buffer keeps its side consistent with three rules:
+
+- When it samples ``m_credit_enable`` = 0, every credit that it granted before
+  is void, and it grants none while ``m_credit_enable`` stays 0.
+- From the first edge at which it samples ``m_credit_enable`` = 1, it grants one
+  credit for each free entry.
+- From then on it grants one credit for each entry that it frees, including the
+  entries that still hold beats presented before the reset.
+
+The block and the write buffer then agree on every port's credits whether a
+core reset comes alone or together with a reset of the write buffer, and
+however long the write buffer takes to leave its own reset. A reset of the
+write buffer alone would void credits that the block still holds, so it must
+come with a core reset of the block.
 
 Data beats leave on ``m_data_`` in the order in which they were accepted, with
 their addresses. For each data beat of a segment's last data shard, the parity
@@ -438,7 +480,7 @@ When requests meet
      - The opening segment latches the old k and m.
    * - A credit pulse and a beat that spends a credit on that port
      - Both take effect.
-   * - A credit pulse and ``core_rst_n`` in effect
+   * - A credit pulse and ``m_credit_enable`` = 0 at the same edge
      - The credit is ignored.
    * - A read and a write pending together
      - The write is served first.
@@ -464,7 +506,8 @@ until edge A + 2.
      - 4 ``core_clk`` cycles
      - Every ``core_clk`` register: streams closed, free list emptied, tables,
        select and geometry to reset values, counters and credits to 0, seal
-       queue emptied. Beats in the pipeline are lost.
+       queue emptied. Beats in the pipeline are lost, and so is a write that
+       the reset interrupted.
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - The AXI4-Lite port alone. The tables, geometry, free list and streams
@@ -474,8 +517,10 @@ While either domain is in reset, ``s_axis_tready``, ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are 0, apart from one ``cfg_clk``
 cycle at the start of a core reset in which an AXI4-Lite ready can still be 1.
 An access accepted then ends with SLVERR. While the ``core_clk``
-domain is in reset, every east ``valid`` is 0. A beat that is accepted in the
-first cycle after both resets end is handled normally.
+domain is in reset, every east ``valid`` is 0. ``m_credit_enable`` is launched
+as 0 at edge A + 2 and as 1 at edge B + 2, so it is 0 at edges A + 3 to B + 2.
+A beat that is accepted in the first cycle after both resets end is handled
+normally. It is taken as a header only if it carries ``s_axis_tuser`` = 1.
 
 An AXI4-Lite access that is accepted but has no response presented when the
 ``core_clk`` domain enters reset completes with SLVERR, and the reset clears

@@ -180,6 +180,7 @@ class EcsModel:
         self.parse_state = "header"
         self.write_stream = 0
         self.write_remaining = 0
+        self.first_beat = True
 
     # Output views
     @property
@@ -283,14 +284,31 @@ class EcsModel:
         return offset >> 8, word >> 4, shard
 
     # Ingest parsing
-    def ingest(self, tlast, tdata):
+    def ingest(self, tlast, tuser, tdata):
         tlast = bool(tlast)
+        tuser = bool(tuser)
+
+        # Leave a run of unmarked beats only at a marked one, whatever their tlast
+        if self.parse_state == "hunt":
+            if not tuser:
+                return
+            self.parse_state = "header"
+
+        # Exempt only a run that starts at the first beat after a core reset, because that run is the
+        # rest of the interrupted write. A run after a header taken since the reset counts.
+        first_beat, self.first_beat = self.first_beat, False
+
         if self.parse_state == "header":
+            if not tuser:
+                if not first_beat:
+                    self._count_header_error()
+                self.parse_state = "hunt"
+                return
             stream, sectors = parse_header(tdata)
             if tlast:
-                self.hdr_errors = min(self.hdr_errors + 1, COUNTER_LIMIT)
+                self._count_header_error()
             elif sectors == 0 or sectors > MAX_SECTORS:
-                self.hdr_errors = min(self.hdr_errors + 1, COUNTER_LIMIT)
+                self._count_header_error()
                 self.parse_state = "drop"
             else:
                 self.write_stream = stream
@@ -309,21 +327,27 @@ class EcsModel:
             if tlast:
                 self.parse_state = "header"
             else:
-                self.tlast_errors = min(self.tlast_errors + 1, COUNTER_LIMIT)
+                self._count_tlast_error()
                 self.parse_state = "drop"
         elif tlast:
-            self.tlast_errors = min(self.tlast_errors + 1, COUNTER_LIMIT)
+            self._count_tlast_error()
             while self.write_remaining:
                 self._queue(self.write_stream, 0)
                 self.write_remaining -= 1
             self.parse_state = "header"
 
+    def _count_header_error(self):
+        self.hdr_errors = min(self.hdr_errors + 1, COUNTER_LIMIT)
+
+    def _count_tlast_error(self):
+        self.tlast_errors = min(self.tlast_errors + 1, COUNTER_LIMIT)
+
     def ingest_write(self, stream, beats, sectors=None, reserved=0):
         if sectors is None:
             sectors = len(beats) // SECTOR_BEATS
-        self.ingest(0, header_beat(stream, sectors, reserved))
+        self.ingest(0, 1, header_beat(stream, sectors, reserved))
         for position, tdata in enumerate(beats):
-            self.ingest(position == len(beats) - 1, tdata)
+            self.ingest(position == len(beats) - 1, 0, tdata)
 
     def _queue(self, stream, tdata):
         self.pending.append((stream, tdata))
@@ -390,7 +414,7 @@ def format_item(item):
     if kind == "C":
         return f"C {item[1]:03x} {item[2]:08x}"
     if kind == "I":
-        return f"I {int(item[1])} {item[2]:064x}"
+        return f"I {int(item[1])} {int(item[2])} {item[3]:064x}"
     if kind == "D":
         return f"D {item[1]:08x} {item[2]:064x}"
     if kind == "P":
@@ -408,13 +432,16 @@ def parse_item(line):
         return ("#", line[1:].strip())
     fields = line.split()
     kind = fields[0]
-    expected_fields = {"C": 3, "I": 3, "D": 3, "P": 4, "S": 2}
+    expected_fields = {"C": 3, "I": 4, "D": 3, "P": 4, "S": 2}
     if expected_fields.get(kind) != len(fields):
         raise ValueError(f"malformed case line: {line!r}")
     if kind == "C":
         return ("C", int(fields[1], 16), int(fields[2], 16))
     if kind == "I":
-        return ("I", int(fields[1]), int(fields[2], 16))
+        flags = int(fields[1]), int(fields[2])
+        if not set(flags) <= {0, 1}:
+            raise ValueError(f"tlast and tuser must be 0 or 1: {line!r}")
+        return ("I", *flags, int(fields[3], 16))
     if kind == "D":
         return ("D", int(fields[1], 16), int(fields[2], 16))
     if kind == "P":
@@ -440,7 +467,7 @@ def expect_case(items, num_engines=4):
         if item[0] == "C":
             responses.append((item[1], item[2], model.write(item[1], item[2])))
         elif item[0] == "I":
-            model.ingest(item[1], item[2])
+            model.ingest(item[1], item[2], item[3])
         result.extend(model.events[mark:])
     return result, responses, model
 
@@ -506,7 +533,13 @@ def main(argv=None):
         print(f"{gf_mul(arguments.a & 0xFF, arguments.b & 0xFF):02x}")
         return 0
 
-    items = read_case(arguments.case)
+    try:
+        items = read_case(arguments.case)
+    except (OSError, ValueError) as error:
+        print(f"cannot read {arguments.case}: {error}", file=sys.stderr)
+        if arguments.command == "check":
+            print("CHECK FAIL")
+        return 1
     if arguments.command == "expect":
         result, responses, _ = expect_case(items, arguments.engines)
         for item in result:

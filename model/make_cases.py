@@ -21,6 +21,9 @@ PLAIN_GEOMETRY = (1, 0)
 FIRST_BASES = [0x3A5C1, 0xF0F0F, 0x80001, 0x00000, 0xFFFFE]
 LATER_BASES = [0x12345, 0x6DB6D]
 
+MARKED_BEAT = 5
+EXPECTED_ERRORS = (1, 0)
+
 MASK64 = (1 << 64) - 1
 
 
@@ -39,6 +42,13 @@ def pattern_beat(stream, position):
         state, mixed = splitmix(state)
         value |= mixed << (64 * word)
     return value
+
+
+UNMARKED_RUN = [
+    (0, model.header_beat(PARITY_STREAM, 1)),
+    (1, pattern_beat(6, 0)),
+    (0, pattern_beat(6, 1)),
+]
 
 
 def table_one():
@@ -62,15 +72,23 @@ def build_stimulus():
     def write(address, data):
         items.append(("C", address, data))
 
-    def host_write(number, stream, sectors, reserved=0):
+    def host_write(number, stream, sectors, reserved=0, marked_beat=None):
         unit = "sector" if sectors == 1 else "sectors"
         comment(f"write {number}: stream {stream}, {sectors} {unit}")
-        items.append(("I", 0, model.header_beat(stream, sectors, reserved)))
+        items.append(("I", 0, 1, model.header_beat(stream, sectors, reserved)))
         beats = model.SECTOR_BEATS * sectors
         for offset in range(beats):
             tdata = pattern_beat(stream, positions[stream])
             positions[stream] += 1
-            items.append(("I", int(offset == beats - 1), tdata))
+            if offset == marked_beat:
+                comment(f"data beat {offset + 1} of write {number} carries tuser 1 and is taken as data")
+            items.append(("I", int(offset == beats - 1), int(offset == marked_beat), tdata))
+
+    def unmarked_run():
+        # Make the first beat a legal header and give the run an early tlast, so that neither ends it.
+        comment(f"{len(UNMARKED_RUN)} beats with tuser 0 where a header is expected, dropped, HDR_ERRORS 1")
+        for tlast, tdata in UNMARKED_RUN:
+            items.append(("I", tlast, 0, tdata))
 
     comment(f"NUM_ENGINES {NUM_ENGINES}")
     comment("Each C write completes before the next I beat is offered, and every C write ends OKAY.")
@@ -97,7 +115,7 @@ def build_stimulus():
     write(model.ADDR_TABLE_SELECT, 1)
 
     host_write(3, PARITY_STREAM, 8, reserved=pattern_beat(7, 1))
-    host_write(4, PLAIN_STREAM, 2)
+    host_write(4, PLAIN_STREAM, 2, marked_beat=MARKED_BEAT)
 
     comment("refill the free list")
     for base in LATER_BASES:
@@ -105,6 +123,7 @@ def build_stimulus():
 
     host_write(5, PARITY_STREAM, 7)
     host_write(6, PLAIN_STREAM, 3, reserved=pattern_beat(7, 2))
+    unmarked_run()
     host_write(7, PARITY_STREAM, 4)
     host_write(8, PLAIN_STREAM, 1)
     host_write(9, PARITY_STREAM, 2, reserved=pattern_beat(7, 3))
@@ -121,6 +140,9 @@ def build_case():
         raise RuntimeError("refused writes in the case: " + ", ".join(refused))
     if state.pending:
         raise RuntimeError(f"{len(state.pending)} beats wait for a base at the end of the case")
+    if (state.hdr_errors, state.tlast_errors) != EXPECTED_ERRORS:
+        raise RuntimeError(f"HDR_ERRORS {state.hdr_errors} and TLAST_ERRORS {state.tlast_errors} "
+                           f"at the end of the case, expected {EXPECTED_ERRORS}")
 
     lines = ["# Written by model/make_cases.py from the reference model, regenerate rather than edit"]
     lines.extend(model.format_item(item) for item in items)
@@ -138,6 +160,7 @@ def main():
     for line in lines:
         counts[line[0]] = counts.get(line[0], 0) + 1
     print("  " + ", ".join(f"{kind} {counts[kind]}" for kind in "CIDPS#" if kind in counts))
+    print(f"  HDR_ERRORS {state.hdr_errors}, TLAST_ERRORS {state.tlast_errors}")
     for record in state.seals:
         fields = model.split_record(record)
         print("  seal {sequence}: stream {stream} index {index} k {k} m {m} base {base:05x}".format(**fields))

@@ -248,12 +248,12 @@ def test_slots_share_ports_with_two_engines():
 # Header and tlast rules
 def test_header_errors():
     ecs = make_model(geometry={2: (1, 0)}, bases=[0x00001])
-    ecs.ingest(0, model.header_beat(2, 0))
-    ecs.ingest(0, 0x11)
-    ecs.ingest(1, 0x12)
-    ecs.ingest(0, model.header_beat(2, 9))
-    ecs.ingest(1, 0x13)
-    ecs.ingest(1, model.header_beat(2, 1))
+    ecs.ingest(0, 1, model.header_beat(2, 0))
+    ecs.ingest(0, 0, 0x11)
+    ecs.ingest(1, 0, 0x12)
+    ecs.ingest(0, 1, model.header_beat(2, 9))
+    ecs.ingest(1, 0, 0x13)
+    ecs.ingest(1, 1, model.header_beat(2, 1))
     check(read(ecs, model.ADDR_HDR_ERRORS), 3, "HDR_ERRORS")
     check(ecs.events, [], "events from dropped writes")
 
@@ -262,35 +262,142 @@ def test_header_errors():
     check(read(ecs, model.ADDR_TLAST_ERRORS), 0, "TLAST_ERRORS")
 
 
-def test_early_tlast_pads_with_zeros():
-    ecs = make_model(geometry={2: (1, 0)}, bases=[0x00001])
-    ecs.ingest(0, model.header_beat(2, 1))
-    for beat in range(5):
-        ecs.ingest(beat == 4, 0x30 + beat)
-    ecs.ingest_write(2, [0x77] * 16)
-    check([tdata for _, tdata in ecs.data_beats], [0x30, 0x31, 0x32, 0x33, 0x34] + [0] * 11 + [0x77] * 16,
+def test_unmarked_beats_dropped_up_to_the_next_header():
+    base = 0x00001
+    ecs = make_model(geometry={2: (1, 0)}, bases=[base])
+    ecs.ingest_write(2, [0x50] * 16)
+
+    # Start the run with a legal header and put tlast inside it, because neither may end it
+    ecs.ingest(0, 0, model.header_beat(2, 1))
+    ecs.ingest(1, 0, 0x51)
+    ecs.ingest(0, 0, 0x52)
+    ecs.ingest(1, 0, model.header_beat(2, 1))
+    check(read(ecs, model.ADDR_HDR_ERRORS), 1, "HDR_ERRORS after one run of four beats")
+    check(len(ecs.data_beats), 16, "data beats after the run")
+
+    ecs.ingest_write(2, [0x53] * 16)
+    ecs.ingest(0, 0, 0x54)
+    ecs.ingest_write(2, [0x55] * 16)
+    expected = [0x50] * 16 + [0x53] * 16 + [0x55] * 16
+    check(ecs.data_beats, [(model.beat_address(base, 0, beat), tdata) for beat, tdata in enumerate(expected)],
+          "data beats of the writes around the runs")
+    check(read(ecs, model.ADDR_HDR_ERRORS), 2, "HDR_ERRORS after a second run")
+    check(read(ecs, model.ADDR_TLAST_ERRORS), 0, "TLAST_ERRORS")
+
+
+def test_first_run_after_core_reset_not_counted():
+    ecs = make_model(geometry={0: (1, 0)}, bases=[0x00001])
+    ecs.ingest(0, 1, model.header_beat(0, 2))
+    for beat in range(20):
+        ecs.ingest(0, 0, 0x60 + beat)
+
+    # Offer the rest of the interrupted write after the reset, as the sender keeps it valid
+    ecs.reset_core()
+    mark = len(ecs.events)
+    for beat in range(20, 32):
+        ecs.ingest(beat == 31, 0, 0x60 + beat)
+    check(read(ecs, model.ADDR_HDR_ERRORS), 0, "HDR_ERRORS after the interrupted write")
+
+    check(ecs.write(model.geometry_address(0), model.geometry_value(1, 0)), model.OKAY, "geometry write")
+    check(ecs.write(model.ADDR_FREE_PUSH, 0x00002), model.OKAY, "free-list push")
+    ecs.ingest_write(0, [0x70] * 16)
+    check([event[1:] for event in ecs.events[mark:]],
+          [(model.beat_address(0x00002, 0, beat), 0x70) for beat in range(16)], "write after the reset")
+
+    ecs.ingest(1, 0, 0x71)
+    ecs.ingest_write(0, [0x72] * 16)
+    check(read(ecs, model.ADDR_HDR_ERRORS), 1, "HDR_ERRORS after a later run")
+
+    ecs.reset_core()
+    ecs.ingest_write(0, [0x73] * 16)
+    ecs.ingest(0, 0, 0x74)
+    check(read(ecs, model.ADDR_HDR_ERRORS), 1, "HDR_ERRORS for a run after the first header since reset")
+
+
+def test_marked_data_beat_taken_as_data():
+    base = 0x00001
+    ecs = make_model(geometry={2: (1, 0)}, bases=[base])
+    beats = [0x80 + beat for beat in range(16)]
+    beats[3] = model.header_beat(2, 1)
+    ecs.ingest(0, 1, model.header_beat(2, 1))
+    for position, tdata in enumerate(beats):
+        ecs.ingest(position == 15, int(position in (0, 3, 15)), tdata)
+    ecs.ingest_write(2, [0x90] * 16)
+
+    expected = beats + [0x90] * 16
+    check(ecs.data_beats, [(model.beat_address(base, 0, beat), tdata) for beat, tdata in enumerate(expected)],
           "data beats")
+    check(read(ecs, model.ADDR_HDR_ERRORS), 0, "HDR_ERRORS")
+    check(read(ecs, model.ADDR_TLAST_ERRORS), 0, "TLAST_ERRORS")
+
+
+def test_tuser_ignored_on_dropped_beats():
+    base = 0x00001
+    ecs = make_model(geometry={2: (1, 0)}, bases=[base])
+
+    # Mark every beat dropped after a bad count, and make one of them a legal header
+    ecs.ingest(0, 1, model.header_beat(2, 0))
+    ecs.ingest(0, 1, model.header_beat(2, 1))
+    ecs.ingest(0, 1, 0xA1)
+    ecs.ingest(1, 1, 0xA2)
+    check(ecs.events, [], "events after the bad count")
+    check(read(ecs, model.ADDR_HDR_ERRORS), 1, "HDR_ERRORS after the bad count")
+    ecs.ingest_write(2, [0xA3] * 16)
+
+    # Mark the excess beats of a write without tlast in the same way
+    ecs.ingest(0, 1, model.header_beat(2, 1))
+    for beat in range(16):
+        ecs.ingest(0, 0, 0xB0 + beat)
+    ecs.ingest(0, 1, model.header_beat(2, 1))
+    ecs.ingest(1, 1, 0xC1)
+    ecs.ingest_write(2, [0xC2] * 16)
+
+    expected = [0xA3] * 16 + [0xB0 + beat for beat in range(16)] + [0xC2] * 16
+    check(ecs.data_beats, [(model.beat_address(base, 0, beat), tdata) for beat, tdata in enumerate(expected)],
+          "data beats")
+    check(read(ecs, model.ADDR_HDR_ERRORS), 1, "HDR_ERRORS")
     check(read(ecs, model.ADDR_TLAST_ERRORS), 1, "TLAST_ERRORS")
 
 
-def test_missing_tlast_drops_the_excess():
+def misplaced_tlast(tlast_beat):
+    # Offer a 2-sector write with tlast on data beat tlast_beat, counted from 1, then a legal write
     ecs = make_model(geometry={2: (1, 0)}, bases=[0x00001])
-    ecs.ingest(0, model.header_beat(2, 1))
-    for beat in range(19):
-        ecs.ingest(beat == 18, 0x40 + beat)
+    ecs.ingest(0, 1, model.header_beat(2, 2))
+    for beat in range(1, tlast_beat + 1):
+        ecs.ingest(beat == tlast_beat, 0, 0x100 + beat)
     ecs.ingest_write(2, [0x77] * 16)
-    check([tdata for _, tdata in ecs.data_beats], [0x40 + beat for beat in range(16)] + [0x77] * 16, "data beats")
+    return ecs
+
+
+def check_misplaced_tlast(ecs, taken):
+    expected = taken + [0] * (32 - len(taken)) + [0x77] * 16
+    check([tdata for _, tdata in ecs.data_beats], expected, "data beats")
+    check(ecs.data_beats[32][0], model.beat_address(0x00001, 0, 32), "first beat of the next write")
     check(read(ecs, model.ADDR_TLAST_ERRORS), 1, "TLAST_ERRORS")
     check(read(ecs, model.ADDR_HDR_ERRORS), 0, "HDR_ERRORS")
+
+
+def test_tlast_on_beat_16_of_32_pads_16():
+    check_misplaced_tlast(misplaced_tlast(16), [0x100 + beat for beat in range(1, 17)])
+
+
+def test_tlast_on_beat_15_of_32_pads_17():
+    check_misplaced_tlast(misplaced_tlast(15), [0x100 + beat for beat in range(1, 16)])
+
+
+def test_tlast_on_beat_40_of_32_drops_8():
+    check_misplaced_tlast(misplaced_tlast(40), [0x100 + beat for beat in range(1, 33)])
 
 
 def test_error_counters_saturate():
     ecs = model.EcsModel()
     ecs.hdr_errors = 0xFFFF
     ecs.tlast_errors = 0xFFFF
-    ecs.ingest(1, model.header_beat(0, 1))
-    ecs.ingest(0, model.header_beat(0, 1))
-    ecs.ingest(1, 0)
+    ecs.ingest(1, 1, model.header_beat(0, 1))
+    ecs.ingest(0, 1, model.header_beat(0, 1))
+    ecs.ingest(1, 0, 0)
+    ecs.ingest(0, 0, 0)
+    ecs.ingest(1, 1, model.header_beat(0, 1))
     check(read(ecs, model.ADDR_HDR_ERRORS), 0xFFFF, "HDR_ERRORS")
     check(read(ecs, model.ADDR_TLAST_ERRORS), 0xFFFF, "TLAST_ERRORS")
 
@@ -374,15 +481,15 @@ def test_core_reset_restores_everything():
     ecs = make_model(geometry={0: (2, 1)}, bases=[0x00001, 0x00002])
     ecs.write(model.coeff_address(1, 0, 0), 0x09)
     ecs.write(model.ADDR_TABLE_SELECT, 1)
-    ecs.ingest(0, model.header_beat(0, 2))
+    ecs.ingest(0, 1, model.header_beat(0, 2))
     for beat in range(20):
-        ecs.ingest(0, beat)
+        ecs.ingest(0, 0, beat)
     ecs.reset_core()
     check(read(ecs, model.ADDR_STATUS), 0x2, "STATUS")
     check(read(ecs, model.ADDR_FREE_COUNT), 0, "FREE_COUNT")
     check(read(ecs, model.geometry_address(0)), 0x0408, "geometry")
     check(read(ecs, model.coeff_address(1, 0, 0)), CAUCHY[0][0], "table 1")
-    ecs.ingest(1, model.header_beat(0, 1))
+    ecs.ingest(1, 1, model.header_beat(0, 1))
     check(read(ecs, model.ADDR_HDR_ERRORS), 1, "parser back at a header after reset")
 
 
@@ -402,6 +509,22 @@ def test_case_file_matches_model():
     counts = {port: len(entries) for port, entries in model.channels(items).items()}
     check(counts, {"m_data": 560, "m_par0": 128, "m_par1": 128, "m_par2": 128, "m_par3": 128, "m_seal": 4},
           "expected items per port")
+    _, _, state = model.expect_case(items)
+    check((state.hdr_errors, state.tlast_errors), (1, 0), "HDR_ERRORS and TLAST_ERRORS at the end of the case")
+    beats = [item for item in items if item[0] == "I"]
+    check(len(beats), 572, "ingest beats")
+    check(sum(tuser for _, _, tuser, _ in beats), 10, "beats with tuser 1")
+
+
+def test_case_parser_refuses_old_and_bad_ingest_lines():
+    tdata = "0" * 64
+    check(model.parse_item(f"I 1 0 {tdata}"), ("I", 1, 0, 0), "ingest line")
+    for line in [f"I 1 {tdata}", f"I 0 2 {tdata}", f"I 2 1 {tdata}"]:
+        try:
+            model.parse_item(line)
+        except ValueError:
+            continue
+        raise AssertionError(f"line accepted: {line[:8]}")
 
 
 def test_case_check_finds_a_changed_beat():
