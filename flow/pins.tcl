@@ -47,7 +47,7 @@ foreach port [ports_of m_par*_valid] {
 }
 set south_ports [concat {*}[lrange $engine_ports 0 1]]
 set north_ports [concat {*}[lrange $engine_ports 2 end]]
-set centre_ports [concat [ports_of m_data_*] [ports_of m_seal_*]]
+set centre_ports [concat [ports_of m_data_*] [ports_of m_credit_enable] [ports_of m_seal_*]]
 set corner 5.0
 place_ports $south_ports east M4 [expr {$::fp(core_ly) + $corner}] $::fp(south_uy)
 place_ports $centre_ports east M4 $::fp(south_uy) $::fp(north_ly)

@@ -12,6 +12,7 @@ module ardmore_ecs #(
   output logic         s_axis_tready,
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
 
   output logic         m_data_valid,
   output logic [255:0] m_data_data,
@@ -41,6 +42,8 @@ module ardmore_ecs #(
   output logic         m_seal_valid,
   output logic [63:0]  m_seal_record,
   input  logic         m_seal_credit,
+
+  output logic         m_credit_enable,
 
   input  logic         s_axil_awvalid,
   output logic         s_axil_awready,
@@ -146,6 +149,12 @@ module ardmore_ecs #(
     .rst         (cfg_rst)
   );
 
+  // Tell the write buffer when credits count: low from the first edge of a core reset to one edge after
+  // the last, so that both sides sample it with the credit pulses at the same edge
+  always_ff @(posedge core_clk) begin
+    m_credit_enable <= ~core_rst;
+  end
+
   // Ingest
   ecs_ingest u_ingest (
     .clk           (core_clk),
@@ -156,6 +165,7 @@ module ardmore_ecs #(
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
     .head_valid    (head_valid),
     .head_header   (head_header),
     .head_data     (head_data),
@@ -321,6 +331,7 @@ module ardmore_ecs #(
       .rst           (core_rst),
       .scan_en       (scan_en),
       .credit_pin    (parity_credit_pin[e]),
+      .credit_enable (m_credit_enable),
       .reserve_count (parity_reserve[e]),
       .credit_count  (parity_credits[e]),
       .in_valid      (parity_valid),
@@ -354,6 +365,7 @@ module ardmore_ecs #(
     .rst           (core_rst),
     .scan_en       (scan_en),
     .credit_pin    (m_data_credit),
+    .credit_enable (m_credit_enable),
     .reserve_count ({1'b0, data_reserve}),
     .credit_count  (data_credits),
     .in_valid      (data_valid),
@@ -372,6 +384,7 @@ module ardmore_ecs #(
     .push_valid      (seal_push),
     .push_record     (seal_push_record),
     .seal_credit_pin (m_seal_credit),
+    .credit_enable   (m_credit_enable),
     .seal_valid      (m_seal_valid),
     .seal_record     (m_seal_record)
   );

@@ -10,6 +10,7 @@ module ecs_ingest (
   output logic         s_axis_tready,
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tlast,
+  input  logic         s_axis_tuser,
 
   output logic         head_valid,
   output logic         head_header,
@@ -32,6 +33,7 @@ module ecs_ingest (
   logic         port_valid;
   logic         port_ready;
   logic         port_last;
+  logic         port_user;
   logic [255:0] port_data;
   logic         port_clk;
 
@@ -44,6 +46,8 @@ module ecs_ingest (
   logic         final_beat;
   logic         good_header;
   logic         bad_header;
+  logic         unmarked;
+  logic         unmarked_run;
   logic         data_beat;
   logic         early_last;
   logic         missing_last;
@@ -88,6 +92,7 @@ module ecs_ingest (
   always_ff @(posedge clk) begin
     port_valid <= s_axis_tvalid;
     port_last  <= s_axis_tlast;
+    port_user  <= s_axis_tuser;
   end
 
   always_ff @(posedge clk) begin
@@ -104,14 +109,15 @@ module ecs_ingest (
   assign sectors_ok   = (sectors != 4'd0) & (sectors <= 4'd8);
   assign in_header    = mode == EXPECT_HEADER;
   assign final_beat   = remaining == 8'd1;
-  assign good_header  = accepted & in_header & ~port_last & sectors_ok;
-  assign bad_header   = accepted & in_header & (port_last | ~sectors_ok);
+  assign good_header  = accepted & in_header & port_user & ~port_last & sectors_ok;
+  assign bad_header   = accepted & in_header & port_user & (port_last | ~sectors_ok);
+  assign unmarked     = accepted & in_header & ~port_user;
   assign data_beat    = accepted & (mode == IN_DATA);
   assign early_last   = data_beat & port_last & ~final_beat;
   assign missing_last = data_beat & final_beat & ~port_last;
   assign port_keep    = good_header | data_beat;
 
-  assign header_error = bad_header;
+  assign header_error = bad_header | (unmarked & ~unmarked_run);
   assign tlast_error  = early_last | missing_last;
 
   // Follow the write framing
@@ -122,7 +128,7 @@ module ecs_ingest (
       if (in_header) begin
         if (good_header) begin
           mode <= IN_DATA;
-        end else if (~port_last) begin
+        end else if (port_user & ~port_last) begin
           mode <= DROPPING;
         end
       end else if (mode == IN_DATA) begin
@@ -134,6 +140,16 @@ module ecs_ingest (
       end else if (port_last) begin
         mode <= EXPECT_HEADER;
       end
+    end
+  end
+
+  // Drop beats without the header marker up to the next marked one, counting each run once.
+  // The run that a core reset interrupts is the rest of a lost write, so it starts uncounted.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unmarked_run <= 1'b1;
+    end else if (accepted & in_header) begin
+      unmarked_run <= ~port_user;
     end
   end
 

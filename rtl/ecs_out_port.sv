@@ -7,6 +7,7 @@ module ecs_out_port #(
   input  logic             rst,
   input  logic             scan_en,
   input  logic             credit_pin,
+  input  logic             credit_enable,
   input  logic [1:0]       reserve_count,
   output logic [5:0]       credit_count,
   input  logic             in_valid,
@@ -16,7 +17,7 @@ module ecs_out_port #(
 );
 
   logic       credit_sample;
-  logic       credit_sampled_in_reset;
+  logic       credit_sample_enabled;
   logic       credit_accepted;
   logic [5:0] credits_after_spend;
   logic       payload_clk;
@@ -26,15 +27,15 @@ module ecs_out_port #(
     credit_sample <= credit_pin;
   end
 
-  // Flag a sample taken in reset so that it is dropped.
-  // The pin must reach its flop with no gate, so the flag travels beside it.
+  // Sample the credit enable output beside the pin, so a credit counts exactly when the write buffer saw
+  // m_credit_enable high at the same edge. The pin must reach its flop with no gate.
   always_ff @(posedge clk) begin
-    credit_sampled_in_reset <= rst;
+    credit_sample_enabled <= credit_enable;
   end
 
   // Count credits, dropping those past 63
   assign credits_after_spend = credit_count - 6'(reserve_count);
-  assign credit_accepted = credit_sample & ~credit_sampled_in_reset & ~(&credits_after_spend);
+  assign credit_accepted = credit_sample & credit_sample_enabled & ~(&credits_after_spend);
 
   always_ff @(posedge clk) begin
     if (rst) begin

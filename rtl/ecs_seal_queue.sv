@@ -9,6 +9,7 @@ module ecs_seal_queue (
   input  logic        push_valid,
   input  logic [63:0] push_record,
   input  logic        seal_credit_pin,
+  input  logic        credit_enable,
   output logic        seal_valid,
   output logic [63:0] seal_record
 );
@@ -120,6 +121,7 @@ module ecs_seal_queue (
     .rst           (rst),
     .scan_en       (scan_en),
     .credit_pin    (seal_credit_pin),
+    .credit_enable (credit_enable),
     .reserve_count ({1'b0, send}),
     .credit_count  (credit_count),
     .in_valid      (send),

@@ -148,7 +148,7 @@ foreach wanted {west east north layer} {
   check [expr {[llength $wrong] == 0}] "ports $where ([llength $wrong] misplaced)"
 }
 set order {}
-foreach group {m_par0_ m_par1_ m_data_ m_seal_ m_par2_ m_par3_} {
+foreach group {m_par0_ m_par1_ m_data_ m_credit_ m_seal_ m_par2_ m_par3_} {
   if {[dict exists $east_span $group]} {
     lappend order $group
   }

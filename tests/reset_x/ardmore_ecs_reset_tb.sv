@@ -27,6 +27,7 @@ module ardmore_ecs_reset_tb;
   wire          s_axis_tready;
   logic [255:0] s_axis_tdata;
   logic         s_axis_tlast;
+  logic         s_axis_tuser;
   wire          m_data_valid;
   wire  [255:0] m_data_data;
   wire  [29:0]  m_data_addr;
@@ -38,6 +39,7 @@ module ardmore_ecs_reset_tb;
   wire          m_seal_valid;
   wire  [63:0]  m_seal_record;
   logic         m_seal_credit;
+  wire          m_credit_enable;
   logic         s_axil_awvalid;
   wire          s_axil_awready;
   logic [11:0]  s_axil_awaddr;
@@ -68,6 +70,7 @@ module ardmore_ecs_reset_tb;
     .s_axis_tready  (s_axis_tready),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
     .m_data_valid   (m_data_valid),
     .m_data_data    (m_data_data),
     .m_data_addr    (m_data_addr),
@@ -91,6 +94,7 @@ module ardmore_ecs_reset_tb;
     .m_seal_valid   (m_seal_valid),
     .m_seal_record  (m_seal_record),
     .m_seal_credit  (m_seal_credit),
+    .m_credit_enable (m_credit_enable),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -131,7 +135,7 @@ module ardmore_ecs_reset_tb;
   always @(posedge cfg_clk) cfg_edges++;
 
   // Control outputs, as name and value
-  localparam int CONTROLS = 13;
+  localparam int CONTROLS = 14;
   localparam int AWREADY = 7;
   localparam int BVALID = 9;
   localparam int ARREADY = 10;
@@ -139,7 +143,7 @@ module ardmore_ecs_reset_tb;
   localparam string CONTROL_NAME [CONTROLS] = '{
     "s_axis_tready", "m_data_valid", "m_par0_valid", "m_par1_valid", "m_par2_valid", "m_par3_valid",
     "m_seal_valid", "s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid",
-    "s_axil_bresp, s_axil_rresp"
+    "m_credit_enable", "s_axil_bresp, s_axil_rresp"
   };
 
   function automatic logic control_value(input int index);
@@ -156,6 +160,7 @@ module ardmore_ecs_reset_tb;
       9:  return s_axil_bvalid;
       10: return s_axil_arready;
       11: return s_axil_rvalid;
+      12: return m_credit_enable;
       default: begin
         // A response code counts only while its valid is high
         if ((s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp)) ||
@@ -211,6 +216,7 @@ module ardmore_ecs_reset_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
     m_data_credit = 1'b0;
     par_credit = '0;
     m_seal_credit = 1'b0;
@@ -286,6 +292,7 @@ module ardmore_ecs_reset_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = beat == 0 ? 256'({sectors[3:0], 5'd0, stream}) : {8{32'(beat) ^ 32'hA5A5_0000}};
       s_axis_tlast = beat == 16 * sectors;
+      s_axis_tuser = beat == 0;
       if (s_axis_tready === 1'b1) begin
         beat++;
         waited = 0;
@@ -298,6 +305,7 @@ module ardmore_ecs_reset_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
   endtask
 
   task automatic idle(input int cycles);

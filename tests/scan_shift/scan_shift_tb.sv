@@ -21,6 +21,7 @@ module scan_shift_tb;
   logic         s_axis_tvalid;
   logic [255:0] s_axis_tdata;
   logic         s_axis_tlast;
+  logic         s_axis_tuser;
   logic         m_data_credit;
   logic [3:0]   par_credit;
   logic         m_seal_credit;
@@ -43,6 +44,7 @@ module scan_shift_tb;
     .s_axis_tready  (),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
     .m_data_valid   (),
     .m_data_data    (),
     .m_data_addr    (),
@@ -66,6 +68,7 @@ module scan_shift_tb;
     .m_seal_valid   (),
     .m_seal_record  (),
     .m_seal_credit  (m_seal_credit),
+    .m_credit_enable (),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -185,6 +188,7 @@ module scan_shift_tb;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
+    s_axis_tuser = 1'b0;
     m_data_credit = 1'b0;
     par_credit = '0;
     m_seal_credit = 1'b0;
