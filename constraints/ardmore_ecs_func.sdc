@@ -13,6 +13,15 @@ create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Pin skew between the two clocks
+# The chip delivers core_clk and cfg_clk on separate pins within 50 ps of each other, either way round, so every
+# path between the domains gets that skew on top of its uncertainty at both corners.
+set clock_pin_skew 50
+foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {30 + $clock_pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {8 + $clock_pin_skew}]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -69,7 +78,7 @@ set cfg_outside [at_mean_arrival cfg_clk]
 set_port_budget $core_outside 450 {s_axis_*}
 
 # Data, parity and seal records, east
-set_port_budget $core_outside 400 {m_data_* m_par* m_seal_*}
+set_port_budget $core_outside 400 {m_data_* m_par* m_seal_* m_credit_enable}
 
 # AXI4-Lite, north
 set_port_budget $cfg_outside 1000 {s_axil_*}
