@@ -62,7 +62,9 @@
       "+test=tables",
       "+test=seals",
       "+test=resets",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=recovery",
+      "+test=framing"
     ]
   },
   "spec": "doc/interface.rst",
