@@ -5,7 +5,7 @@ SHELL := /bin/bash
 POPPY ?= poppy
 POPPY_THREADS ?= 3
 SIM_DIR := build/tb/poppy
-SIM_RUNS ?= workload latency geometry errors backpressure tables seals resets \
+SIM_RUNS ?= workload latency geometry errors backpressure tables seals resets recovery framing \
 	$(if $(wildcard tests/cases/model_case.txt),model_case)
 SIM_N2_RUNS ?= r2 r4
 SIM_SEEDS ?= 1 2 3
