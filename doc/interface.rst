@@ -34,7 +34,8 @@ pass through the logic that clears ``s_axil_bvalid`` and ``s_axil_rvalid``.
      - in
      - 1
      -
-     - Configuration clock, ``core_clk`` divided by 2, rising edges aligned
+     - Configuration clock, ``core_clk`` divided by 2, rising edges within
+       50 ps of those of ``core_clk``
    * - ``core_rst_n``
      - in
      - 1
@@ -489,12 +490,14 @@ Resets
 ------
 
 Each reset is asynchronous at its pin and synchronized in its own domain by two
-flip-flops. No register has an asynchronous reset. Call A the first rising edge
-of the domain's clock after the pin falls, and B the first after it rises. The
-domain is in reset from edge A + 2, which is the first edge that clears its
-registers, to edge B + 1, which is the last. Edge B + 2 is the first normal
-update. An output register that loaded a value at edge A + 1 still presents it
-until edge A + 2.
+flip-flops. The synchronized level closes the domain's ports at once and resets
+its registers two edges later, so that no port accepts a transfer that the
+reset then clears. No register has an asynchronous reset. Call A the first
+rising edge of the domain's clock after the pin falls, and B the first after it
+rises. The domain is in reset from edge A + 4, which is the first edge that
+clears its registers, to edge B + 3, which is the last. Edge B + 4 is the first
+normal update. An output register that loaded a value at edge A + 3 still
+presents it until edge A + 4.
 
 .. list-table::
    :header-rows: 1
@@ -513,14 +516,17 @@ until edge A + 2.
      - The AXI4-Lite port alone. The tables, geometry, free list and streams
        stay as they are.
 
-While either domain is in reset, ``s_axis_tready``, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are 0, apart from one ``cfg_clk``
-cycle at the start of a core reset in which an AXI4-Lite ready can still be 1.
-An access accepted then ends with SLVERR. While the ``core_clk``
-domain is in reset, every east ``valid`` is 0. ``m_credit_enable`` is launched
-as 0 at edge A + 2 and as 1 at edge B + 2, so it is 0 at edges A + 3 to B + 2.
-A beat that is accepted in the first cycle after both resets end is handled
-normally. It is taken as a header only if it carries ``s_axis_tuser`` = 1.
+``s_axis_tready`` is launched as 0 from edge A + 2 of a core reset.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are launched as 0
+from the first ``cfg_clk`` edge at or after edge A + 2 of a core reset, and
+from edge A + 2 of a ``cfg_rst_n`` reset. All four stay 0 while either domain
+is in reset. A transfer is therefore accepted at edge A + 3 at the latest,
+before any register clears. A beat accepted then is lost with the pipeline, and
+an access accepted then ends as described below. While the ``core_clk`` domain
+is in reset, every east ``valid`` is 0. ``m_credit_enable`` is launched as 0 at
+edge A + 4 and as 1 at edge B + 4, so it is 0 at edges A + 5 to B + 4. A beat
+that is accepted in the first cycle after both resets end is handled normally.
+It is taken as a header only if it carries ``s_axis_tuser`` = 1.
 
 An AXI4-Lite access that is accepted but has no response presented when the
 ``core_clk`` domain enters reset completes with SLVERR, and the reset clears

@@ -73,7 +73,9 @@ module ardmore_ecs #(
   localparam int PORTS = 4;
 
   logic                              core_rst;
+  logic                              core_rst_ports;
   logic                              cfg_rst;
+  logic                              cfg_rst_ports;
 
   logic                              head_valid;
   logic                              head_header;
@@ -140,12 +142,14 @@ module ardmore_ecs #(
   ecs_reset_sync u_core_reset (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
+    .rst_ports   (core_rst_ports),
     .rst         (core_rst)
   );
 
   ecs_reset_sync u_cfg_reset (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
+    .rst_ports   (cfg_rst_ports),
     .rst         (cfg_rst)
   );
 
@@ -159,6 +163,7 @@ module ardmore_ecs #(
   ecs_ingest u_ingest (
     .clk           (core_clk),
     .rst           (core_rst),
+    .rst_ports     (core_rst_ports),
     .cfg_rst       (cfg_rst),
     .scan_en       (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
@@ -235,7 +240,9 @@ module ardmore_ecs #(
   ecs_axil u_axil (
     .clk            (cfg_clk),
     .rst            (cfg_rst),
+    .rst_ports      (cfg_rst_ports),
     .core_rst       (core_rst),
+    .core_rst_ports (core_rst_ports),
     .scan_en        (scan_en),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -3,7 +3,9 @@
 module ecs_axil (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ports,
   input  logic        core_rst,
+  input  logic        core_rst_ports,
   input  logic        scan_en,
 
   input  logic        s_axil_awvalid,
@@ -54,6 +56,7 @@ module ecs_axil (
   logic        answered;
   logic        finish;
   logic        error;
+  logic        closed;
 
   // Sample the request channels, holding address and data once accepted
   always_ff @(posedge clk) begin
@@ -81,7 +84,9 @@ module ecs_axil (
 
   assign req_address = req_write ? aw_address : ar_address;
 
-  // Serve one access at a time, a write before a read
+  // Serve one access at a time, a write before a read, and accept none from the edge at which either reset
+  // reaches the port
+  assign closed   = rst_ports | core_rst | core_rst_ports;
   assign answered = req_seen == req_toggle;
   assign finish   = waiting & (core_rst | answered);
 
@@ -96,8 +101,8 @@ module ecs_axil (
       req_write      <= 1'b0;
       error          <= 1'b0;
     end else begin
-      accept_write <= idle & ~core_rst & aw_valid & w_valid;
-      accept_read  <= idle & ~core_rst & ar_valid & ~aw_valid & ~w_valid;
+      accept_write <= idle & ~closed & aw_valid & w_valid;
+      accept_read  <= idle & ~closed & ar_valid & ~aw_valid & ~w_valid;
       if (accept_write | accept_read) begin
         waiting    <= 1'b1;
         req_toggle <= ~req_toggle;

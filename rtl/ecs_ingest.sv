@@ -3,6 +3,7 @@
 module ecs_ingest (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_ports,
   input  logic         cfg_rst,
   input  logic         scan_en,
 
@@ -247,7 +248,7 @@ module ecs_ingest (
   assign ready_next = ~cfg_rst & ~pad_hold_next & (slow_next ? (outlook == 3'd0) : (outlook <= 3'd1));
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_ports) begin
       ready <= 1'b0;
     end else begin
       ready <= ready_next;

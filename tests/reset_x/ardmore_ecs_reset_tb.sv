@@ -347,14 +347,14 @@ module ardmore_ecs_reset_tb;
         cfg_rst_n = 1'b1;
       end
       begin
-        // Edge A + 2 is the first to clear a domain, B + 1 the last
-        wait (core_edges >= core_fall + 3 && cfg_edges >= cfg_fall + 3);
+        // Edge A + 4 is the first to clear a domain, B + 3 the last
+        wait (core_edges >= core_fall + 5 && cfg_edges >= cfg_fall + 5);
         @(negedge core_clk);
         checking = 1;
         $display("reset_x: cycle %0d: both domains in reset, checking control outputs from here on", core_edges);
       end
     join
-    wait (core_edges >= core_fall + CORE_RESET_CYCLES + 2 && cfg_edges >= cfg_fall + CFG_RESET_CYCLES + 2);
+    wait (core_edges >= core_fall + CORE_RESET_CYCLES + 4 && cfg_edges >= cfg_fall + CFG_RESET_CYCLES + 4);
     phase = "idle";
     $display("reset_x: cycle %0d: both resets over, idle for %0d cycles", core_edges, IDLE_CYCLES);
     idle(IDLE_CYCLES);
