@@ -16,6 +16,10 @@ clock. Every port is registered inside the block, with no logic between the pin
 and its flip-flop, except ``s_axil_bready`` and ``s_axil_rready``. Those two
 end a response in the cycle of the handshake, as AXI4-Lite requires, so they
 pass through the logic that clears ``s_axil_bvalid`` and ``s_axil_rvalid``.
+``s_axil_awvalid``, ``s_axil_wvalid`` and ``s_axil_arvalid`` reach a
+flip-flop with no logic in between, and also the logic that starts an access,
+so that an access starts only at a handshake, even when a master in reset
+drops its valid while the ready is out.
 
 .. list-table::
    :header-rows: 1

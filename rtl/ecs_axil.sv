@@ -57,6 +57,8 @@ module ecs_axil (
   logic        finish;
   logic        error;
   logic        closed;
+  logic        take_write;
+  logic        take_read;
 
   // Sample the request channels, holding address and data once accepted
   always_ff @(posedge clk) begin
@@ -66,6 +68,11 @@ module ecs_axil (
   end
 
   assign idle    = ~(accept_write | accept_read | waiting | write_response | read_response);
+
+  // Start an access only on a handshake at the pins. A master in reset may drop its valid while the ready is
+  // already out, and that access must not take place.
+  assign take_write = accept_write & s_axil_awvalid & s_axil_wvalid;
+  assign take_read  = accept_read & s_axil_arvalid;
   assign capture = idle | accept_write | accept_read;
 
   ecs_clock_gate u_capture_gate (
@@ -103,10 +110,10 @@ module ecs_axil (
     end else begin
       accept_write <= idle & ~closed & aw_valid & w_valid;
       accept_read  <= idle & ~closed & ar_valid & ~aw_valid & ~w_valid;
-      if (accept_write | accept_read) begin
+      if (take_write | take_read) begin
         waiting    <= 1'b1;
         req_toggle <= ~req_toggle;
-        req_write  <= accept_write;
+        req_write  <= take_write;
       end else if (finish) begin
         waiting <= 1'b0;
         error   <= core_rst | resp_error;
