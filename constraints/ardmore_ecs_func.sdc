@@ -6,8 +6,8 @@ source /opt/signoff/sdc.tcl
 set core_period 1000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
-# The chip's clock controller divides cfg_clk from core_clk with rising edges aligned, so the two domains are
-# timed as one synchronous pair.
+# The chip's clock controller divides cfg_clk from core_clk, and the rising edges reach the pins within the skew
+# below, so the two domains are timed as one synchronous pair.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]

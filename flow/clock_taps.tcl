@@ -40,8 +40,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay cfg_clk to the mean arrival of core_clk
-# The two clocks leave the chip's divider with their rising edges aligned, but
-# the cfg_clk tree is far smaller. A chain of buffers at its root brings its
+# The two clocks reach the pins with their rising edges within 50 ps of each
+# other, but the cfg_clk tree is far smaller. A chain of buffers at its root brings its
 # registers to the core_clk registers, so that the paths between the domains
 # need few hold buffers. The chain slows down more from FF to SS than the
 # tree does, so it is cut where the two corners miss by about as much.
