@@ -33,7 +33,7 @@ PNR_LEFS := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PNR_LEF_DIR)/fakeram7_256x256.lef $(PNR_LEF_DIR)/fakeram_256x64.lef
 
-.PHONY: floorplan place cts grt route final pnr-images floorplan-check
+.PHONY: floorplan place cts grt route final pnr-images pnr-routed-image floorplan-check
 
 floorplan: $(PNR_RESULTS)/2_floorplan.def
 place: floorplan $(PNR_RESULTS)/3_place.def $(PNR_RESULTS)/3_place.v
@@ -90,6 +90,12 @@ $(PNR_RESULTS)/3_place.v: $(PNR_RESULTS)/3_place.odb
 	  > $(PNR_DIR)/logs/3_place_verilog.log
 
 # Pictures and congestion by region, drawn by OpenROAD from the DEF
+pnr-routed-image: $(PNR_FINAL)/6_final.def
+	mkdir -p $(PNR_DIR)/images
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$(PNR_DIR)/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/save_routed_image.tcl \
+	  > $(PNR_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/routed_image.log; exit 1; }
+
 pnr-images: $(PNR_RESULTS)/5_1_grt.def
 	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_NAME=grt IMAGE_DIR=$(PNR_DIR)/images \
 	  QT_QPA_PLATFORM=offscreen \
