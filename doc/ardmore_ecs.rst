@@ -22,8 +22,8 @@ Units
      - Function
    * - Ingest
      - ``ecs_ingest``
-     - Two-entry skid buffer at the west edge, header parsing, ``tlast``
-       checks, padding and dropping, pacing of slow beats
+     - Two-entry skid buffer at the west edge, header parsing on the header
+       marker, ``tlast`` checks, padding and dropping, pacing of slow beats
    * - Sequencer
      - ``ecs_sequencer``
      - Per-stream fill pointers, segment open and seal, free-list pop, seal
@@ -142,15 +142,32 @@ Clocks, resets and modes
      - Everything but the AXI4-Lite slave
    * - ``cfg_clk``
      - 2.0 ns
-     - ``core_clk`` divided by 2 outside the block, rising edges aligned
+     - ``core_clk`` divided by 2 outside the block, rising edges within
+       50 ps at the pins
      - AXI4-Lite slave
 
 ``cfg_clk`` is defined as a clock generated from ``core_clk``, so paths
 between the domains are timed by static timing analysis and carry no
 synchronizer. A ``cfg_clk`` cycle lasts two ``core_clk`` cycles, so requests
 and acknowledgements between the domains are toggles or levels. Each reset is
-synchronized in its own domain, and each domain reads the other's synchronized
-reset as a timed level.
+synchronized in its own domain by two flip-flops, and each domain reads the
+other's synchronized reset as a timed level. The synchronized level turns off
+the port readies at once, and two more flip-flops delay it to the domain's
+registers. A ready is registered, so one that was launched high before the
+reset arrived still completes a transfer at the next edge, and the delay lets
+that transfer reach logic that is not yet in reset. The AXI4-Lite slave also
+closes on the ``core_clk`` domain's synchronized level, which reaches it by
+the first ``cfg_clk`` edge at or after its own.
+
+A core reset can come for the block alone, so both neighbours on the
+``core_clk`` ports must recover from it without seeing the pin. On the east
+side, a flip-flop loads the inverted synchronized reset and drives
+``m_credit_enable``. Each port samples that flip-flop beside its credit input
+and counts a credit only if both are high, so the block counts exactly the
+credits that the write buffer sees counted, and every count is 0 while the
+output is low. On the west side, the header beat carries ``s_axis_tuser``.
+Ingest leaves reset expecting a header and drops beats without the marker, so
+the rest of a write that the reset cut off is never parsed as a header.
 
 The block has two modes. In ``func`` both clocks run at their functional
 periods and ``scan_en`` is 0. In ``shift`` both clocks run at 5 ns, and
@@ -158,9 +175,14 @@ periods and ``scan_en`` is 0. In ``shift`` both clocks run at 5 ns, and
 every scan flop, clock-gate test enable and SRAM enable are timed. Every flop
 is in one of 16 chains, and ``cfg_clk`` flops have chains of their own.
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Cells and
-nets are derated by 5% early and late. Hold is met at the FF corner as well as
-at SS.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The two
+clocks reach the block on separate pins, and ``cfg_clk`` passes through the
+chip's divider, so the chip guarantees their rising edges within 50 ps of each
+other, either one first. Every path between the domains therefore carries 80 ps
+of setup and 58 ps of hold uncertainty. Without this allowance a path from
+``core_clk`` to ``cfg_clk`` that meets hold by 0 ps fails by 42 ps once
+``cfg_clk`` arrives 50 ps late, at any frequency. Cells and nets are derated by
+5% early and late. Hold is met at the FF corner as well as at SS.
 
 Port budgets
 ------------
@@ -176,7 +198,7 @@ Port budgets
      - West
      - ``core_clk``
      - 450 ps, because the receive path abuts
-   * - ``m_data_``, ``m_parN_``, ``m_seal_``
+   * - ``m_data_``, ``m_parN_``, ``m_seal_``, ``m_credit_enable``
      - East
      - ``core_clk``
      - 400 ps into the write buffer
@@ -191,6 +213,9 @@ Port budgets
 
 Every port is driven by ``BUFx4_ASAP7_75t_L`` and loaded with 5 fF, and is
 registered inside the block with no logic between the pin and its flip-flop.
+The AXI4-Lite ``bready`` and ``rready`` pass through logic instead, and the
+three request valids also feed the logic that starts an access (Ardmore-ECS
+interface, section Ports).
 
 Floorplan
 ---------
@@ -232,15 +257,14 @@ with them the parity registers, lie next to the centre band. Each macro has a
 density during global placement.
 
 Ingest pins are on the west edge. The east pins run from south to north as
-``m_par0_``, ``m_par1_``, ``m_data_``, ``m_seal_``, ``m_par2_`` and
-``m_par3_``, so each row's parity buses run east on M6 over their own banks
+``m_par0_``, ``m_par1_``, ``m_data_``, ``m_credit_enable``, ``m_seal_``,
+``m_par2_`` and ``m_par3_``, so each row's parity buses run east on M6 over their own banks
 and the centre band carries the data-out bus alone. AXI4-Lite, clocks, resets
 and scan are on the north edge.
 
-With 23,046 um2 of macros and 6,589 um2 of cells after placement (scan flops,
-taps and port buffers included) the utilization is 51.5%, against the 52% the
-plan starts from. The centre band then holds cells at 33% density and the
-channels at 14 to 17%.
+With 23,046 um2 of macros and 6,635 um2 of cells after placement (scan flops,
+taps and port buffers included) the utilization is 51.5% (run ``route-2``),
+against the 52% the plan starts from.
 
 Power grid and layers
 ---------------------
@@ -269,7 +293,10 @@ grid ends with M7 straps, which are its supply pins.
      - 0.544 um every 10.8 um
 
 M6 straps are twice the usual pitch to leave room for the parity buses that run
-east over the banks. Vias between M6 and M7 are placed at a cut pitch of 0.34
+east over the banks. M6 is the one horizontal layer over a bank, and bank b of
+each east unit carries both parity buses of its row, 572 wires over 84 um, so
+global routing derates M6 by 15% and the other layers by 25% (run
+``route-2``). Vias between M6 and M7 are placed at a cut pitch of 0.34
 by 0.08 um, because the default array breaks the V6 spacing rule. Static IR
 drop must stay within 2% of each rail, with 4.5 mW for each 256x256 macro and
 1.2 mW for the seal-queue macro.
@@ -278,12 +305,13 @@ Cells and threshold voltages
 ----------------------------
 
 ``NUM_ENGINES`` is 4. The first full-size synthesis at 4 engines gave 32,320
-cells, of which 9,169 are registers, which is below the planned 47,000, and 4 is
-the largest engine count the plan accepts, so it stays at 4. Each engine with
-its banks is about 4,700 cells, the sequencer 2,870, the configuration 1,990,
-the ingest 1,450 and the free list 1,120. The placed design holds 46,608
-instances, of which 7,359 are taps and the rest logic cells with scan flops, the
-``scan_en`` tree and repair buffers.
+cells, which is below the planned 47,000, and 4 is the largest engine count the
+plan accepts, so it stays at 4. The RTL of the freeze gives 32,687 cells, of
+which 9,176 are registers. Each engine with its banks is about 4,700 cells,
+the sequencer 2,970, the configuration 2,100, the ingest 1,430 and the free
+list 1,150. The placed design holds 46,338 instances, of which 7,359 are taps
+and the rest logic cells with scan flops, the ``scan_en`` tree and repair
+buffers (run ``route-2``).
 
 The plan takes LVT as the base flavour. Synthesis and repair are given LVT and
 RVT cells and take RVT, which leaks less, wherever timing allows, so 95% of the
@@ -295,8 +323,8 @@ Clock tree
 ----------
 
 The ``core_clk`` tree is built of LVT buffers with a skew bound of 30 ps, and
-the clock wires are estimated on M5. Its insertion delay at SS is 301 to
-326 ps, with a mean arrival of 289 ps at SS and 180 ps at FF.
+the clock wires are estimated on M5. Its registers see a mean arrival of
+289 ps at SS and 179 ps at FF, with 25 ps of skew (run ``signoff-4``).
 
 Every SRAM input must hold for 50 ps against a register of its own engine, and
 the two are clocked on the same edge. The nine SRAM clock pins are therefore
@@ -309,24 +337,33 @@ enough, so the leads reached 28 to 58 ps at FF. Every SRAM input still meets
 hold at FF without a buffer, and setup from the product register to the write
 data keeps over 700 ps.
 
-``cfg_clk`` has 89 registers and a far smaller tree than ``core_clk``, although
-the two arrive at the pins with their rising edges aligned. A chain of 12
+``cfg_clk`` has 91 registers and a far smaller tree than ``core_clk``, although
+the two arrive at the pins within 50 ps of each other. A chain of 12
 buffers at its root brings its registers near the mean arrival of
 ``core_clk``, so that the paths between the domains need few hold buffers. The
-chain slows more than the tree from FF to SS, so ``cfg_clk`` arrives 21 ps late
-at SS and 7 ps early at FF.
+chain slows more than the tree from FF to SS, so ``cfg_clk`` arrives 29 ps late
+at SS and 2 ps early at FF. The 50 ps of pin skew still cost hold buffers on
+the paths between the domains.
 
 Hold is repaired only on the ends that miss it, to 5 ps after the tree and on
-global routes and to 8 ps on extracted routes. The routed design has 1,497 hold
-buffers, none of them on an SRAM input. Of these, 632 serve the ingest data
-registers, whose input delay has a minimum of 0.
+global routes and to 12 ps on extracted routes, because sign-off reads up to
+4.5 ps less than the flow and a block's hold can read up to 6 ps worse in flat
+timing at the top. The routed design has 2,374 hold buffers, none of them on
+an SRAM input. Of these, 666 serve the ingest data registers, whose input delay
+has a minimum of 0 (run ``route-2``).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ab0ba75``, the last to change ``rtl/``, and the
-outline with it at 276.3 by 212.3 um. From here on a functional change is made
-as an ECO: the frozen RTL and scripts stay as they are so that ``make``
-rebuilds the frozen database, and the change is a patch under ``eco/`` with a
-script on that database and its own sign-off configuration. CI runs coverage
-with the bench from the freeze on.
+The RTL was first frozen at commit ``ab0ba75``, and the outline with it at
+276.3 by 212.3 um. The second review of the plan (design review, R13 to R20)
+then found that a core reset of the block alone could stop the east credits
+and let host data be parsed as a header. Both fixes add a port, which changes
+the block's abstract and the chip's connections, so they were made in the RTL
+rather than as an ECO, and the block was laid out again from it with the
+outline unchanged. The RTL is now frozen at commit ``c1acd33``, the last to
+change ``rtl/``. From here on a functional change is made as an ECO: the
+frozen RTL and scripts stay as they are so that ``make`` rebuilds the frozen
+database, and the change is a patch under ``eco/`` with a script on that
+database and its own sign-off configuration. CI runs coverage with the bench
+from the freeze on.

@@ -1,11 +1,14 @@
 Design review findings
 ======================
 
-The plan was reviewed against the requirements before design work began. Each
+The plan was reviewed against the requirements before design work began
+(R1 to R12), and again once the first layout had signed off (R13 to R16). The
+changes for R13 to R15 were reviewed in turn (R17 to R20), and testing them
+found R21. Each
 finding below came with a failing case, and the plan carries its fix. The last
 column names the test or run that covers the finding and says whether it has
 run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
-named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
+named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
 ``make bench-n2`` pass.
 
 .. list-table::
@@ -84,9 +87,9 @@ named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
        overflow the write buffer.
      - Serious
      - Counters reset to 0, credits are granted again after reset and ignored
-       during it.
+       during it. R13 gives the write buffer the means to do so.
      - ``test=resets``: core reset alone with 16 beats outstanding on every
-       east port.
+       east port, with a write buffer that follows ``m_credit_enable``.
    * - R10
      - The centre band cannot carry every east-bound bus.
      - Serious
@@ -113,3 +116,112 @@ named below passes on commit ``ab0ba75`` (run ``function-1``), and both runs of
      - The outline is sized from the placed database with scan flops in.
      - The CI floorplan check reads utilization from the placed database:
        51.5% in run ``ci-1``.
+   * - R13
+     - After a core reset of the block alone, every east credit count is 0,
+       but no port tells the write buffer, so it grants nothing and ingest
+       stops after the skid buffer fills. A write buffer that did learn of it
+       and granted 16 again while holding 10 beats would let 26 beats into 16
+       entries.
+     - Serious
+     - A registered output ``m_credit_enable``, low from the first edge of a
+       core reset to one edge after the last. A credit counts only at an edge
+       where it is high. The write buffer voids its credits while it is low and
+       then grants its free entries, then one per entry freed.
+     - Shown failing on commit ``74ab5f3`` (run ``review2-1``).
+       ``test=recovery``: a reset alone with 16 credits held and with 10 beats
+       held, and the block and write buffer reset together with the write
+       buffer leaving reset from 3 cycles before to 5 after the block.
+   * - R14
+     - A core reset of the block alone in mid-write leaves the sender holding
+       its next data beat, which ingest then parses as a header, so host data
+       chooses a stream and a count and lands in another stream's segment with
+       correct parity.
+     - Serious
+     - A header marker ``s_axis_tuser``. Where a header is expected, beats
+       without it are dropped up to the next marked beat, counted once a run,
+       and not counted when the run starts with the first beat after a core
+       reset. The interrupted write is lost.
+     - Shown failing on commit ``74ab5f3`` (run ``review2-1``).
+       ``test=recovery``: resets in mid-write, between writes and around a
+       header, and unmarked beats in normal operation. The reference model's
+       tests cover the same rules.
+   * - R15
+     - The two clocks arrive on separate pins and ``cfg_clk`` comes through the
+       chip's divider, but the paths between the domains were timed with the
+       pins aligned and 8 ps of hold uncertainty. ``cfg_clk`` 50 ps late
+       breaks every ``core_clk`` to ``cfg_clk`` path that meets hold by less
+       than 42 ps, at any frequency.
+     - Serious
+     - A bound of 50 ps between the pins, either way, is an integration
+       requirement, and every path between the domains carries it as setup and
+       hold uncertainty in both modes, so the flow repairs hold on those paths.
+     - Shown failing on the layout of run ``signoff-3``: 185 endpoints missed
+       hold at FF by up to 37.7 ps (run ``review2-1``). Sign-off timing on the
+       new layout passes with the bound (run ``signoff-4``).
+   * - R16
+     - A ``tlast`` that disagrees with the header's count could end the write
+       at ``tlast`` in one unit and at the count in another, and an early
+       ``tlast`` on an odd beat would leave the stream off its sector boundary.
+     - Minor
+     - None needed. The interface specification already pads an early
+       ``tlast`` with zero beats up to the count and drops a late write's
+       surplus through ``tlast``, counting one ``TLAST_ERRORS`` each.
+     - Run on commit ``74ab5f3`` (run ``review2-1``), where it held.
+       ``test=framing``: two sectors with ``tlast`` on data beats 15, 16 and
+       40, each followed by a write that must start on the next sector
+       boundary, and the reference model's tests of the same cases.
+   * - R17
+     - A port ready is registered, so one launched high at edge A + 1 still
+       completes a transfer at edge A + 2, the first edge that cleared the
+       domain. A header accepted there was lost with no sign, and an
+       AXI4-Lite access could be accepted at the first core reset edge.
+     - Minor
+     - The synchronized reset closes the ports at once and reaches the
+       registers two edges later, so the last transfer is accepted at
+       A + 3, before any register clears. The AXI4-Lite slave closes on the
+       core domain's synchronized level as well.
+     - An assertion in every bench run that no transfer completes at a port
+       while the logic behind it is in reset, with the reset sweeps of
+       ``test=resets`` and ``test=recovery``.
+   * - R18
+     - A write buffer that resets and grants 16 credits while the block,
+       reset 20 cycles later, still holds its old 16 lets 20 beats into 16
+       entries.
+     - Minor
+     - ``core_rst_n`` must be asserted no later than the write buffer leaves
+       its own reset, and the write buffer grants nothing after its reset
+       until it has sampled ``m_credit_enable`` = 0 (Ardmore-ECS
+       integration, section Resets).
+     - ``test=recovery``: the write buffer leaving its reset from 3 cycles
+       before to 5 after the block's.
+   * - R19
+     - The integration notes said that a core reset loses only the
+       interrupted write, but it also loses the open segments of all eight
+       streams and every sealed segment whose record still waits in the seal
+       queue, and it restarts sequence and segment numbers.
+     - Minor
+     - The integration notes state what is lost and when the write buffer
+       drops those beats.
+     - Documentation. ``test=resets`` checks the records and numbers after
+       each core reset against the bench's own model.
+   * - R20
+     - A chip that balances each clock pin against its own model's
+       ``min_clock_tree_path`` skews the pins by about 107 ps at SS, because
+       that of ``core_clk`` belongs to the early SRAM clock pins, and breaks
+       hold between the domains with every check at the top clean.
+     - Minor
+     - The integration notes say to deliver the pins, not the registers,
+       within 50 ps, and to check the two pins' arrivals at the top.
+     - Documentation. The models carry both clocks' tree paths, and sign-off
+       reads the registers' mean arrivals inside the block.
+   * - R21
+     - The AXI4-Lite slave launches its ready from a registered valid and
+       started the access at the next edge whatever the pins showed. In a
+       ``cfg_rst_n`` reset alone the master dropped its valid while the ready
+       was out, and the block still carried out the FREE_PUSH.
+     - Minor
+     - An access starts only when the request valids are high at the edge of
+       the ready.
+     - ``test=resets``: the master drops its valids in its reset at several
+       offsets to the ready, and an access without a handshake must leave no
+       trace.

@@ -93,7 +93,7 @@ problem:
 - OpenROAD reads the LEF with both models and links a parent that holds the
   block. The outline equals the die of the DEF, every signal pin touches the
   outline, ``VDD`` and ``VSS`` are on M7, and each model has exactly the LEF's
-  1,908 signal pins.
+  1,910 signal pins.
 - OpenSTA reads the two models as two corners of one session without a
   warning, and every clock-to-output delay, early and late, is shorter at FF
   than at SS. A fast model that took the slow delays fails here.
@@ -129,7 +129,7 @@ The LEF gives every pin exactly.
    * - West
      - M4
      - ``s_axis_``, in two groups south and north of the seal-queue macro
-     - 259
+     - 260
      - y 1.4
      - y 210.8
    * - East
@@ -149,12 +149,18 @@ The LEF gives every pin exactly.
      - ``m_data_``
      - 288
      - y 85.1
+     - y 119.1
+   * - East
+     - M4
+     - ``m_credit_enable``
+     - 1
+     - y 119.2
      - y 119.2
    * - East
      - M4
      - ``m_seal_``
      - 66
-     - y 119.3
+     - y 119.4
      - y 127.1
    * - East
      - M4
@@ -230,13 +236,25 @@ Clocks
    * - ``cfg_clk``
      - 2.0 ns
      - ``core_clk`` divided by 2 in the chip's clock controller, with rising
-       edges aligned
+       edges within 50 ps of those of ``core_clk`` at the pins
 
 The block times the paths between the two domains as one synchronous pair and
 has no synchronizer between them. You must define ``cfg_clk`` as a clock
-generated from ``core_clk`` at your divider, and keep the two pins' rising
-edges aligned within your skew budget. In shift mode both pins carry the same
-5 ns clock.
+generated from ``core_clk`` at your divider, and deliver the two pins' rising
+edges within 50 ps of each other at both corners, either pin first. The block
+was signed off with those 50 ps added to the setup and hold uncertainty of
+every path between the domains, in both directions and in both modes, so a
+larger skew can break hold on those paths although every other check stays
+clean. In shift mode both pins carry the same 5 ns clock, under the same
+bound.
+
+The block balances the two domains inside, with a chain of buffers at the root
+of ``cfg_clk``, so you deliver the two pins, not the block's registers, within
+the bound. Do not balance each pin against its own model's
+``min_clock_tree_path``: that of ``core_clk`` (177 ps at SS, 114 ps at FF)
+belongs to the SRAM clock pins, which lead the registers on purpose, while
+``cfg_clk``'s is 284 ps at SS and 162 ps at FF. Check at the top that the two
+clocks' arrivals at the block's pins differ by at most 50 ps at both corners.
 
 The models carry the block's clock tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, and every arc counts from the clock
@@ -283,7 +301,8 @@ of 0).
    * - ``s_axis_``
      - ``core_clk``
      - 450 ps
-   * - ``m_data_``, ``m_parN_``, ``m_seal_``, credits included
+   * - ``m_data_``, ``m_parN_``, ``m_seal_``, credits included, and
+       ``m_credit_enable``
      - ``core_clk``
      - 400 ps
    * - ``s_axil_``
@@ -312,12 +331,38 @@ reset from its pin to the synchronizer's first stage within 1.0 ns and has no
 hold check there. What each reset clears is given in the interface
 specification (Ardmore-ECS interface, section Resets).
 
+A core reset can come for the block alone, and neither neighbour needs to see
+the reset pin:
+
+- The write buffer follows ``m_credit_enable``. It voids its credits when it
+  samples it low, and when it samples it high again grants one credit for each
+  free entry and then one for each entry that it frees (Ardmore-ECS interface,
+  section East ports).
+- A reset of the write buffer must also reset the block's core domain, because
+  the block would keep credits that the write buffer has voided. Assert
+  ``core_rst_n`` no later than the write buffer leaves its own reset, and let
+  the write buffer grant nothing after its reset until it has sampled
+  ``m_credit_enable`` = 0. Beats that the block presents in between fill
+  entries that the write buffer's reset has freed, and each of them was
+  covered by a credit of the old count.
+- A core reset loses every segment whose remap record has not been presented
+  by then, on all eight streams: the open segments, and sealed segments whose
+  records still wait in the seal queue. Drop the beats that you hold of those
+  segments when you sample ``m_credit_enable`` = 0, before software pushes
+  their bases to the free list again. Sequence numbers and every stream's
+  segment index start again at 0, so records after the reset reuse logical
+  segment numbers.
+- The receive path marks every header beat with ``s_axis_tuser`` = 1 and keeps
+  sending through the reset. The block drops the rest of an interrupted write
+  up to the next marked header, so the interrupted write is lost and every
+  later write is kept.
+
 Scan
 ----
 
 Every flop of the block is a scan flop in one of 16 chains. Chains 0 to 14
 hold the ``core_clk`` flops (605 or 606 each in the current layout) and chain
-15 holds the 89 ``cfg_clk`` flops. Chain N runs from ``scan_in[N]`` to
+15 holds the 91 ``cfg_clk`` flops. Chain N runs from ``scan_in[N]`` to
 ``scan_out[N]``, and the chain file lists its flops in shift order. Each scan
 flop has an inverted output, so every flop inverts the bit that it passes on.
 

@@ -13,9 +13,13 @@ Testbench runs
 
 Every run checks each east beat (address, data and order), each remap record,
 the credit rule on every port and the AXI4-Lite responses against the bench's
-own model of the block. Runs are selected with ``+test=NAME``. Sign-off runs the
-first nine in Verilator. ``make bench`` runs them in Verilator and ``make sim``
-in the four-state simulator.
+own model of the block. The bench's write buffer sees only the ports and
+follows ``m_credit_enable``, and its source is an AXI4-Stream master that is
+never reset, so it holds its beat across a core reset and goes on with its
+write. Every run also asserts that no port completes a transfer while the
+logic behind it is in reset. Runs are selected with ``+test=NAME``. Sign-off
+runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
+``make sim`` in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +56,17 @@ in the four-state simulator.
        a refill and of a read (R6).
    * - ``model_case``
      - Replays ``tests/cases/model_case.txt`` from the reference model.
+   * - ``recovery``
+     - A core reset alone with 16 credits held on every port and with 10
+       beats held on ``m_data_``, the block and the write buffer reset
+       together with the write buffer leaving reset from 3 cycles before to 5
+       after the block (R13, R18), core resets in mid-write, between writes
+       and around a header, unmarked beats and ``s_axis_tuser`` on data beats
+       (R14).
+   * - ``framing``
+     - Two sectors with ``tlast`` on data beats 1, 15, 16, 31, 32, 33 and 40,
+       each followed by a write that must start on the next sector boundary
+       (R16).
    * - ``r2``, ``r4``
      - ``make bench-n2``, at ``NUM_ENGINES`` = 2: parity credits withheld and
        returned slowly at m = 4 (R2), and latency and pacing at m = 3 from a
@@ -60,13 +75,23 @@ in the four-state simulator.
 Results
 -------
 
-On commit ``ab0ba75`` (run ``function-1``) every bench run passes in Verilator:
-0.987 ingest beats a cycle, a data latency of 3 and a parity latency of 5. The
-runs take 1.9 s of simulation together. Coverage reaches 98.4% of lines and
-98.3% of branches against a bar of 90%. The three uncovered branches are in the
-sequencer. They serve beats that take two cycles, which only occur when m
-exceeds ``NUM_ENGINES``, so only the two-engine bench reaches them. The mutant check passes with 29 of 30 mutants caught over all
-modules and 19 of 20 in control logic.
+On commit ``568afde`` (run ``signoff-4``) every bench run passes in
+Verilator: 0.987 ingest beats a cycle, a data latency of 3 and a parity latency
+of 5. The eleven runs take about 2.2 s of simulation together, and all of them
+and both two-engine runs also pass in the four-state simulator. Coverage
+reaches 98.4% of lines and 98.4% of branches against a bar of 90%. The three
+uncovered branches are in the sequencer. They serve beats that take two
+cycles, which only occur when m exceeds ``NUM_ENGINES``, so only the
+two-engine bench reaches them. The mutant check passes, with the two survivors below again the only ones.
+
+The new checks were each seen to fail once. The cases of the second review
+failed on the design of commit ``74ab5f3`` (run ``review2-1``). A wrapper
+around the block that held the credit enable high or one cycle late, held the
+header marker high, lost or counted credits against the rules, or padded with
+non-zero beats made at least one run fail. The assertion that no port accepts
+a transfer in reset fired when a wrapper held a ready one edge longer, and the
+check that an AXI4-Lite access without a handshake leaves no trace failed on
+the RTL of commit ``28652a6`` (79 errors in ``test=resets``).
 
 Two mutants survive. Both were read against the RTL and neither changes what
 the block presents at its ports, so no test can catch them:
@@ -91,10 +116,14 @@ The following are not tested by any run:
 - error counter saturation at 65,535 and the wrap of the 17-bit index and
   sequence number (the reference model's tests cover both),
 - scan behaviour beyond ``scan_en`` pulses during reset; scan shift is checked
-  on the placed netlist by its own script.
-
-The bench allows about one cycle of slack where a check crosses between the two
-clock domains around a reset.
+  on the placed netlist by its own script,
+- an AXI4-Lite write whose AW is taken without its W, because the block raises
+  both readies together; the check for it has never been seen to fail,
+- ``test=recovery`` and ``test=framing`` at two engines,
+- the edge at which the readies rise after a reset, which the specification
+  leaves open; the bench prints it (the first AXI4-Lite request after a core
+  reset is taken at edge B + 10 or B + 11, as Verilator and the simulator
+  order events differently).
 
 Own checks on netlists
 ----------------------
@@ -111,7 +140,7 @@ Two short checks of the project's own run in CI after placement:
 - ``make reset-x`` starts the RTL and the synthesized netlist from an unknown
   state, holds both resets for their minimum length and checks, from the first
   cycle in reset on, that no control output (``s_axis_tready``, every east
-  ``valid``, the AXI4-Lite readies and valids, and ``bresp`` and ``rresp``
+  ``valid``, ``m_credit_enable``, the AXI4-Lite readies and valids, and ``bresp`` and ``rresp``
   while valid) is unknown, through 300 idle cycles, a register read, a refill
   and a one-sector write. A copy of the ingest with one valid bit's reset
   removed fails (``make reset-x-bad``).

@@ -119,3 +119,34 @@ standard-cell and macro area in um2.
      - 0
      - 29,736
      - `signoff-3.rst <signoff-3.rst>`_
+   * - ``review2-1``
+     - ``74ab5f3``
+     - The second review's cases on the design as it stood: cases 1 to 3 fail, case 4 holds
+     -
+     -
+     - -37.7 with 50 ps of pin skew
+     -
+     -
+     -
+     - `review2-1.rst <review2-1.rst>`_
+   * - ``route-2``
+     - ``141a326``
+     - GDS of the revised RTL
+     - +71.8 (sign-off)
+     - 0
+     - +8.81 (sign-off)
+     - 0
+     - 0 (router)
+     - 29,943
+     - `route-2.rst <route-2.rst>`_
+   * - ``signoff-4``
+     - ``568afde``
+     - Whole sign-off, recorded: SIGNOFF PASS, own checks pass
+     - +71.8
+     - 0
+     - +8.81
+     - 0
+     - 0
+     - 29,943
+     - `signoff-4.rst <signoff-4.rst>`_
+

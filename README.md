@@ -15,31 +15,38 @@ integration notes for the chip team.
 
 ## Status
 
-The design is routed at full size and signed off. `make signoff` from a clean
-checkout of commit `3b564a4` rebuilt the layout of run `route-1` byte for byte,
-and `signoff run` gave SIGNOFF PASS on it with every one of the project's own
-checks passing (run `signoff-3`). Figures come from the runs in
-[runs/README.rst](runs/README.rst).
+The design is routed at full size and signed off. The RTL was revised after a
+second review of the plan (a header marker and a credit enable for recovery
+from a core reset of the block alone, 50 ps of skew allowed between the clock
+pins, ports that close before a reset clears the registers) and laid out
+again with the same outline. `signoff run` gave SIGNOFF PASS on the layout
+of commit `568afde` with every one of the project's own checks passing (run
+`signoff-4`). Figures come from the runs in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +101.7 ps, worst of both modes and all corners | `signoff-1` |
-| Hold at SS and FF | met | +3.56 ps, worst of both modes and all corners | `signoff-1` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.987 | `signoff-1` |
-| Data latency | at most 5 cycles | 3 | `signoff-1` |
-| Parity latency | at most 7 cycles | 5 | `signoff-1` |
-| Static IR drop | within 2% per rail | 0.73% VDD, 0.69% VSS | `signoff-1` |
-| Cells | about 47,000 | 32,423 synthesized at 4 engines; 41,034 logic cells routed, plus taps and fill | `synth-1`, `route-1` |
-| Utilization at start | 52% | 51.5% after placement | `ci-1` |
-| Outline | about 1.3 times as wide as tall | 276.3 x 212.3 um, 1.30 | `ci-1` |
-| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-1` |
-| SRAM hold without buffers (R11) | every input | 2,202 of 2,202 at FF before repair | `route-1` |
-| SLVT share | at most 32% | 0% | `route-1` |
-| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-1` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff-3` |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +71.8 ps, worst of both modes and all corners | `signoff-4` |
+| Hold at SS and FF | met | +8.81 ps, worst of both modes and all corners | `signoff-4` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `signoff-4` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.987 | `signoff-4` |
+| Data latency | at most 5 cycles | 3 | `signoff-4` |
+| Parity latency | at most 7 cycles | 5 | `signoff-4` |
+| Static IR drop | within 2% per rail | 0.73% VDD, 0.69% VSS | `signoff-4` |
+| Cells | about 47,000 | 32,687 synthesized at 4 engines; 46,338 placed instances, of which 7,359 taps | `route-2` |
+| Utilization at start | 52% | 51.5% after placement | `route-2` |
+| Outline | about 1.3 times as wide as tall | 276.3 x 212.3 um, 1.30 | `route-2` |
+| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-2` |
+| SRAM inputs without hold buffers (R11) | every input | 2,202 of 2,202 | `route-2` |
+| SLVT share | at most 32% | 0% | `signoff-4` |
+| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-4` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures recorded | `signoff-4` |
 
 The SRAM macros have a typical timing view alone, so every figure on their
-paths is an estimate.
+paths is an estimate. The hold margin at FF is thin (+8.8 ps, from the
+AXI4-Lite slave's request data into the free list, a path that also carries
+the 50 ps of pin skew), and the congestion at the corners of the east
+units' banks needed M6 to be derated less than the other layers (run
+`route-2`).
 
 ## Building
 
