@@ -331,11 +331,13 @@ write buffer keeps its side consistent with three rules:
 - From then on it grants one credit for each entry that it frees, including the
   entries that still hold beats presented before the reset.
 
-The block and the write buffer then agree on every port's credits whether a
-core reset comes alone or together with a reset of the write buffer, and
-however long the write buffer takes to leave its own reset. A reset of the
-write buffer alone would void credits that the block still holds, so it must
-come with a core reset of the block.
+A reset of the write buffer alone would void credits that the block still
+holds, so ``core_rst_n`` must be asserted no later than the write buffer leaves
+its own reset, and after its reset the write buffer grants nothing until it has
+sampled ``m_credit_enable`` = 0. The block and the write buffer then agree on
+every port's credits whether a core reset comes alone or together with a reset
+of the write buffer, and however long the write buffer takes to leave its own
+reset.
 
 Data beats leave on ``m_data_`` in the order in which they were accepted, with
 their addresses. For each data beat of a segment's last data shard, the parity
