@@ -130,7 +130,7 @@ named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
      - Shown failing on commit ``74ab5f3`` (run ``review2-1``).
        ``test=recovery``: a reset alone with 16 credits held and with 10 beats
        held, and the block and write buffer reset together with the write
-       buffer leaving reset from 3 cycles before to 5 after the block.
+       buffer leaving reset from 3 cycles before to 8 after the block.
    * - R14
      - A core reset of the block alone in mid-write leaves the sender holding
        its next data beat, which ingest then parses as a header, so host data
@@ -193,7 +193,7 @@ named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
        until it has sampled ``m_credit_enable`` = 0 (Ardmore-ECS
        integration, section Resets).
      - ``test=recovery``: the write buffer leaving its reset from 3 cycles
-       before to 5 after the block's.
+       before to 8 after the block's.
    * - R19
      - The integration notes said that a core reset loses only the
        interrupted write, but it also loses the open segments of all eight

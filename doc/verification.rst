@@ -53,13 +53,14 @@ runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
      - Each reset alone and both together in mid-traffic, with an access in
        the first cycle after each; 16 beats outstanding on every port at a
        core reset (R9); resets at their minimum length from each core cycle of
-       a refill and of a read (R6).
+       a refill and of a read (R6); an AXI4-Lite master that drops its valids
+       in its own reset at several offsets to the ready (R21).
    * - ``model_case``
      - Replays ``tests/cases/model_case.txt`` from the reference model.
    * - ``recovery``
      - A core reset alone with 16 credits held on every port and with 10
        beats held on ``m_data_``, the block and the write buffer reset
-       together with the write buffer leaving reset from 3 cycles before to 5
+       together with the write buffer leaving reset from 3 cycles before to 8
        after the block (R13, R18), core resets in mid-write, between writes
        and around a header, unmarked beats and ``s_axis_tuser`` on data beats
        (R14).
