@@ -4,10 +4,9 @@ Design review findings
 The plan was reviewed against the requirements before design work began
 (R1 to R12), and again once the first layout had signed off (R13 to R16). The
 changes for R13 to R15 were reviewed in turn (R17 to R20), and testing them
-found R21. Each
-finding below came with a failing case, and the plan carries its fix. The last
-column names the test or run that covers the finding and says whether it has
-run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
+found R21. Each finding below came with a failing case, and the plan carries
+its fix. The last column names the test or run that covers the finding and
+says whether it has run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
 named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
 ``make bench-n2`` pass.
 

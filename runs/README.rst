@@ -149,4 +149,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,943
      - `signoff-4.rst <signoff-4.rst>`_
-
+   * - ``signoff-5``
+     - ``5ca7564``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +71.8
+     - 0
+     - +8.81
+     - 0
+     - 0
+     - 29,943
+     - `signoff-5.rst <signoff-5.rst>`_

@@ -19,9 +19,10 @@ The design is routed at full size and signed off. The RTL was revised after a
 second review of the plan (a header marker and a credit enable for recovery
 from a core reset of the block alone, 50 ps of skew allowed between the clock
 pins, ports that close before a reset clears the registers) and laid out
-again with the same outline. `signoff run` gave SIGNOFF PASS on the layout
-of commit `568afde` with every one of the project's own checks passing (run
-`signoff-4`). Figures come from the runs in [runs/README.rst](runs/README.rst).
+again with the same outline. `make signoff` from a clean checkout of commit
+`5ca7564` rebuilt the layout of run `route-2` byte for byte, and `signoff run`
+gave SIGNOFF PASS on it with every one of the project's own checks passing
+(run `signoff-5`; the figures were recorded in run `signoff-4`). Figures come from the runs in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -39,7 +40,7 @@ of commit `568afde` with every one of the project's own checks passing (run
 | SRAM inputs without hold buffers (R11) | every input | 2,202 of 2,202 | `route-2` |
 | SLVT share | at most 32% | 0% | `signoff-4` |
 | Layers | M1 to M7, grid ending on M7 | as specified | `signoff-4` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures recorded | `signoff-4` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff-5` |
 
 The SRAM macros have a typical timing view alone, so every figure on their
 paths is an estimate. The hold margin at FF is thin (+8.8 ps, from the
