@@ -22,7 +22,8 @@ pins, ports that close before a reset clears the registers) and laid out
 again with the same outline. `make signoff` from a clean checkout of commit
 `5ca7564` rebuilt the layout of run `route-2` byte for byte, and `signoff run`
 gave SIGNOFF PASS on it with every one of the project's own checks passing
-(run `signoff-5`; the figures were recorded in run `signoff-4`). Figures come from the runs in [runs/README.rst](runs/README.rst).
+(run `signoff-5`). The figures below were recorded in run `signoff-4` on the
+same layout, and every run is listed in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
