@@ -54,10 +54,3 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset.sync_stage1"]
 reason = "cfg_rst_n enters a two-flop synchronizer in the cfg_clk domain, whose output resets the domain synchronously"
-
-# The credit enable goes east into the write buffer, so it gets the budget of the east ports
-[[timing.port]]
-name = ["m_credit_enable"]
-modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
