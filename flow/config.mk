@@ -58,8 +58,9 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
 # Hold is repaired to 5 ps after the tree and on global routes, where the
-# wires are estimates. post_route.tcl repairs to 8 ps on extracted wires.
+# wires are estimates, and to 12 ps on extracted wires after detailed routing.
 export HOLD_SLACK_MARGIN = 5
+export HOLD_REPAIR_ARGS ?=
 
 # Global route
 export MIN_ROUTING_LAYER = M2
@@ -70,6 +71,3 @@ export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
 # the ends that miss hold
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)post_grt.tcl
-
-# Detailed route
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)post_route.tcl

@@ -11,8 +11,8 @@ estimate_parasitics -placement
 # Report SRAM hold before repair
 source [file join [file dirname [info script]] report_sram_hold.tcl]
 
-# Repair setup, and hold only where it is missed
-repair_timing_helper -hold_missed_only
+# Repair setup and hold
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 

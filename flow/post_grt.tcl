@@ -8,10 +8,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup, and hold only where it is missed
-# Without -hold_missed_only the repair also pads the ends that meet hold
-# narrowly, which took over 1,500 buffers here.
+# A repair that also pads the ends that meet hold narrowly took over 1,500
+# buffers here. HOLD_REPAIR_ARGS carries the router's option that limits it.
 estimate_parasitics -global_routing
-repair_timing_helper -hold_missed_only
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 puts "Routing the repaired nets"
 global_route -start_incremental
 detailed_placement

@@ -26,7 +26,9 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(abspath $(PNR_DIR)/logs) \
 	REPORTS_DIR=$(abspath $(PNR_DIR)/reports) \
 	OBJECTS_DIR=$(abspath $(PNR_DIR)/objects) \
-	DONT_USE_CELLS='$(PNR_DONT_USE)'
+	DONT_USE_CELLS='$(PNR_DONT_USE)' \
+	HOLD_REPAIR_ARGS=-hold_missed_only \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl
 
 PNR_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PNR_LEFS := $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -68,7 +70,7 @@ $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/fastroute.tcl flow/pos
 
 # Detailed routing starts only from a global route that the repair left
 # without overflow (no GRT-9010 after its last incremental route)
-$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb flow/post_route.tcl
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb tools/post_route.tcl
 	awk '/Routing the repaired nets/ { last = 1 } last && /GRT-9010/ { print; bad = 1 } \
 	  END { exit bad }' $(PNR_DIR)/logs/5_1_grt.log
 	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

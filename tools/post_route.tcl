@@ -12,4 +12,4 @@ report_worst_slack -min
 
 # Count the hold buffers at the banks
 set ::hold_buffer_stage 5_route
-source [file join [file dirname [info script]] report_hold_buffers.tcl]
+source [file join [file dirname [info script]] .. flow report_hold_buffers.tcl]
