@@ -5,9 +5,10 @@ grt-1: global routing of the committed RTL
 constraints read again after it, repair at both corners, global routing on M2
 to M7.
 
-::
+Global routing ended with 3 tracks of overflow on 3 gcell edges, and no
+edge short of tracks (the router's line is quoted in the tools page, section
+Log excerpts). The flow's timing report on the global routes::
 
-   [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
    global route report_worst_slack
    worst slack max 44.81
    worst slack min 7.25

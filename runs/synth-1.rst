@@ -5,10 +5,10 @@ Synthesis of commit ``984c378`` at ``NUM_ENGINES`` = 4, at the SS corner with
 LVT and RVT cells, registers kept as written and only flip-flops that have a
 scan twin.
 
-::
-
-   Note: [FLOW-040] 32432 cells, 9169 of them registers, area 27890.8; the clock of 1000 ps is met
-         with 0 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+Synthesis gave 32,432 cells, 9,169 of them registers, with a cell area of
+27,890.8 um2, and its own estimate of the layout (wires, clock tree and
+port buffers) met the clock of 1000 ps with no slack to spare. The log line
+is quoted in the tools page, section Log excerpts.
 
 .. list-table::
    :header-rows: 1
