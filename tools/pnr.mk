@@ -91,13 +91,18 @@ $(PNR_RESULTS)/3_place.v: $(PNR_RESULTS)/3_place.odb
 	ODB_FILE=$< VERILOG_FILE=$@ $(LAYPNR) -no_init -exit $(FLOW_HOME)/scripts/write_verilog.tcl \
 	  > $(PNR_DIR)/logs/3_place_verilog.log
 
-# Pictures and congestion by region, drawn by OpenROAD from the DEF
-pnr-routed-image: $(PNR_FINAL)/6_final.def
-	mkdir -p $(PNR_DIR)/images
-	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$(PNR_DIR)/images/routed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/save_routed_image.tcl \
-	  > $(PNR_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/routed_image.log; exit 1; }
+# Pictures of the routed layout, drawn by KLayout from the final DEF
+PNR_KLAYOUT ?= klayout
 
+pnr-routed-image: $(PNR_FINAL)/6_final.def
+	mkdir -p $(PNR_DIR)/images $(PNR_DIR)/logs
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_FILE=$(PNR_DIR)/images/routed.png \
+	  CROP_FILE=$(PNR_DIR)/images/routed_crop.png \
+	  $(PNR_KLAYOUT) -zz -r scripts/routed_pictures.py \
+	  > $(PNR_DIR)/logs/routed_image.log 2>&1 || { tail -20 $(PNR_DIR)/logs/routed_image.log; exit 1; }
+	cat $(PNR_DIR)/logs/routed_image.log
+
+# Pictures and congestion by region, drawn by OpenROAD from the DEF
 pnr-images: $(PNR_RESULTS)/5_1_grt.def
 	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_NAME=grt IMAGE_DIR=$(PNR_DIR)/images \
 	  QT_QPA_PLATFORM=offscreen \
