@@ -99,3 +99,20 @@ grew with the pin skew between the clocks, which adds 50 ps
 of hold to the 1,655 endpoints between the domains, and with the margin of
 12 ps. The worst functional setup path is the sequencer's loop from the skid
 buffer's valid bit to the working shard register, as in ``route-1``.
+
+Routed layout
+-------------
+
+.. image:: images/routed.png
+
+The whole die of ``route-2``, drawn from its final DEF by
+``scripts/routed_pictures.py`` through ``make pnr-routed-image``. The nine SRAM
+macros are outlined, the buses over the banks run on M6 (magenta) and the
+supply straps on M7 (yellow). Standard cells are a dim tint, and fill and tap
+cells are left out. M2 to M4 are drawn over M5 and M6, so the channels and
+bands stand apart from the banks. The white frame marks the crop below.
+
+.. image:: images/routed_crop.png
+
+Engine 3's bank b with its channel, the east band and the top of the centre
+band, from the same DEF and script, at 0.09 um a pixel.
