@@ -21,7 +21,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # Scan shift through every chain of the placed netlist
 SCAN_NETLIST ?= build/pnr/results/3_place.v
-SCAN_CHAINS ?= build/pnr/results/scan_chains.txt
+SCAN_CHAINS ?= build/pnr/results/scan_chains_place.txt
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_SIMULATOR := $(POPPY) sim --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 

@@ -60,7 +60,7 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl 
 	$(PNR_FLOW) do-place
 
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_taps.tcl \
-		flow/post_cts.tcl flow/report_sram_hold.tcl flow/report_hold_buffers.tcl
+		flow/post_cts.tcl flow/scan_restitch.tcl flow/report_sram_hold.tcl flow/report_hold_buffers.tcl
 	$(PNR_FLOW) do-cts
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/fastroute.tcl flow/post_grt.tcl flow/report_route.tcl \
@@ -113,6 +113,6 @@ pnr-images: $(PNR_RESULTS)/5_1_grt.def
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PNR_RESULTS)/3_place.def
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< \
-	  CHECK_CHAINS=$(PNR_RESULTS)/scan_chains.txt CHECK_CONFIG=flow/config.mk \
+	  CHECK_CHAINS=$(PNR_RESULTS)/scan_chains_place.txt CHECK_CONFIG=flow/config.mk \
 	  CHECK_LIMITS=signoff/ardmore_ecs.limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
