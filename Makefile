@@ -77,6 +77,7 @@ vt-share:
 # Full build to GDS, the hand-off views, sign-off and the project's own checks
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
+FINAL_CHAINS := build/pnr/results/scan_chains.txt
 .PHONY: signoff own-checks
 signoff: final views
 	@status=0; \
@@ -86,9 +87,17 @@ signoff: final views
 
 own-checks: final
 	@failed=0; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) || failed=1; \
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check || failed=1; \
 	echo "own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
+
+# Hold buffers of the routed design by the kind of path they serve, at FF
+.PHONY: hold-classes
+hold-classes: $(FINAL_DEF)
+	HOLD_LEFS="$(PNR_LEFS)" HOLD_LIBS="$(call views_libs,FF)" HOLD_DEF=$(FINAL_DEF) \
+	  HOLD_SDC=constraints/$(TOP)_flow.sdc HOLD_SPEF=build/pnr/results/6_final.spef HOLD_CHAINS=$(FINAL_CHAINS) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/report_hold_classes.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING STA-1212' | tee build/pnr/reports/hold_classes.rpt; exit $${PIPESTATUS[0]}

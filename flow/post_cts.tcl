@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] clock_taps.tcl]
 detailed_placement
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)

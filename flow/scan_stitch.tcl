@@ -164,6 +164,7 @@ foreach chain $chains {
   incr index
 }
 close $chain_file
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_place.txt
 
 # Drop tie cells left without a load, and connect the new buffers' supplies
 foreach inst [$block getInsts] {
