@@ -379,6 +379,14 @@ Registers
 
 The AXI4-Lite port has a 12-bit byte address and 32-bit data. Accesses are
 word aligned (``addr[1:0]`` is ignored). The port serves one access at a time.
+It raises ``s_axil_awready`` and ``s_axil_wready`` together, once it has
+sampled both ``s_axil_awvalid`` and ``s_axil_wvalid``, as the AXI protocol
+allows a slave to do (AMBA AXI protocol specification, section Dependencies
+between channel handshake signals). Your master must therefore raise
+``s_axil_wvalid`` without waiting for ``s_axil_awready``, and
+``s_axil_awvalid`` without waiting for ``s_axil_wready``, which the same
+section requires of every master. AW may come any number of cycles before W or
+after it.
 When a read and a write are both pending, the write is served first. A write
 with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only register, an
 access to an unmapped address and every refusal below end with SLVERR
@@ -461,7 +469,12 @@ The following writes are refused:
 - ``COEFF[t]`` when t is the current table select, or when any open segment
   uses table t.
 
-A new ``STREAM_GEOMETRY`` takes effect at the stream's next segment open.
+A new ``STREAM_GEOMETRY`` takes effect at the stream's first segment open
+from the second ``core_clk`` cycle after the write on. A segment of that stream
+that opens in the cycle of the write or in the next cycle latches the old k and
+m, because the sequencer reads a registered copy of the geometry. Once
+``s_axil_bvalid`` of the write is presented, every later open of the stream
+takes the new k and m.
 Software writes the table that is not selected and then switches
 ``TABLE_SELECT``.
 
@@ -483,7 +496,8 @@ When requests meet
    * - A ``COEFF`` write and a segment open
      - Cannot conflict, because a segment only opens with the selected table,
        which cannot be written.
-   * - A ``STREAM_GEOMETRY`` write and that stream's segment open
+   * - A ``STREAM_GEOMETRY`` write and that stream's segment open, in the
+       same cycle or one cycle apart with the write first
      - The opening segment latches the old k and m.
    * - A credit pulse and a beat that spends a credit on that port
      - Both take effect.
