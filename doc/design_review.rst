@@ -4,8 +4,8 @@ Design review findings
 The plan was reviewed against the requirements before design work began
 (R1 to R12), and again once the first layout had signed off (R13 to R16). The
 changes for R13 to R15 were reviewed in turn (R17 to R20), and testing them
-found R21. Each finding below came with a failing case, and the plan carries
-its fix. The last column names the test or run that covers the finding and
+found R21. R22 came from comparing the two simulators. Each finding below
+came with a failing case, and the plan carries its fix. The last column names the test or run that covers the finding and
 says whether it has run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
 named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
 ``make bench-n2`` pass.
@@ -224,3 +224,15 @@ named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
      - ``test=resets``: the master drops its valids in its reset at several
        offsets to the ready, and an access without a handshake must leave no
        trace.
+   * - R22
+     - The interface specification did not give the edge at which the readies
+       rise after a reset. The bench saw the first AXI4-Lite request after a
+       core reset taken at edge B + 10 in Verilator and B + 11 in the
+       four-state simulator, through a race between its own processes, so a
+       master had no edge to rely on.
+     - Minor
+     - The interface specification gives the launch edge of each ready after
+       each reset and both together, exact for the specified clock relation.
+       The bench orders its processes at an edge, so both simulators agree.
+     - ``test=resets`` with a request waiting across each reset. Every run
+       asserts the edge at each reset. Not in the runs of commit ``568afde``.

@@ -542,8 +542,46 @@ from the first ``cfg_clk`` edge at or after edge A + 2 of a core reset, and
 from edge A + 2 of a ``cfg_rst_n`` reset. All four stay 0 while either domain
 is in reset. A transfer is therefore accepted at edge A + 3 at the latest,
 before any register clears. A beat accepted then is lost with the pipeline, and
-an access accepted then ends as described below. While the ``core_clk`` domain
-is in reset, every east ``valid`` is 0. ``m_credit_enable`` is launched as 0 at
+an access accepted then ends as described below.
+
+Each ready is launched as 1 again at the first edge of its own clock that no
+reset holds, as the table below gives. ``s_axis_tready`` rises there when the
+ingest has room, which it always has after a core reset. An AXI4-Lite ready
+rises there for a request that was already at the pins at the ``cfg_clk`` edge
+before, with no other access in progress. The write readies rise together for
+a write, and ``s_axil_arready`` for a read when no write is pending. A
+transfer waiting at the pins is taken at the next edge of the port's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset that ends
+     - ``s_axis_tready`` launched as 1 at
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready`` launched as
+       1 at
+   * - ``core_rst_n`` alone
+     - ``core_clk`` edge B + 4
+     - The first ``cfg_clk`` edge at or after ``core_clk`` edge B + 4, which
+       is ``core_clk`` edge B + 4 or B + 5
+   * - ``cfg_rst_n`` alone
+     - The ``core_clk`` edge after ``cfg_clk`` edge B + 3
+     - ``cfg_clk`` edge B + 4
+   * - Both
+     - The later of the two edges above
+     - The later of the two edges above
+
+A ``cfg_rst_n`` reset holds ``s_axis_tready`` from the ``core_clk`` edge after
+its ``cfg_clk`` edge A + 3. After a ``cfg_rst_n`` reset, a request that the
+master presents just after ``cfg_clk`` edge B + 1 is taken at edge B + 5.
+
+These edges are exact because ``cfg_clk`` is ``core_clk`` divided by 2 with
+aligned rising edges (Ardmore-ECS integration, section Clocks). The core
+domain's reset reaches the AXI4-Lite slave as a level launched at ``core_clk``
+edge B + 3, so with unrelated clocks the readies would rise at the first or
+the second ``cfg_clk`` edge after that edge, and the block does not support
+such clocks.
+
+While the ``core_clk`` domain is in reset, every east ``valid`` is 0. ``m_credit_enable`` is launched as 0 at
 edge A + 4 and as 1 at edge B + 4, so it is 0 at edges A + 5 to B + 4. A beat
 that is accepted in the first cycle after both resets end is handled normally.
 It is taken as a header only if it carries ``s_axis_tuser`` = 1.

@@ -17,7 +17,9 @@ own model of the block. The bench's write buffer sees only the ports and
 follows ``m_credit_enable``, and its source is an AXI4-Stream master that is
 never reset, so it holds its beat across a core reset and goes on with its
 write. Every run also asserts that no port completes a transfer while the
-logic behind it is in reset. Runs are selected with ``+test=NAME``. Sign-off
+logic behind it is in reset, and that each ready rises again at exactly the
+edge that the interface specification gives in section Resets. Runs are
+selected with ``+test=NAME``. Sign-off
 runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
 ``make sim`` in the four-state simulator.
 
@@ -54,7 +56,10 @@ runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
        the first cycle after each; 16 beats outstanding on every port at a
        core reset (R9); resets at their minimum length from each core cycle of
        a refill and of a read (R6); an AXI4-Lite master that drops its valids
-       in its own reset at several offsets to the ready (R21).
+       in its own reset at several offsets to the ready (R21); a write and a
+       read waiting across each reset and both together at their minimum
+       length, with the pin falling in either core cycle of a ``cfg_clk``
+       cycle, which prints the edge at which each ready rose (R22).
    * - ``model_case``
      - Replays ``tests/cases/model_case.txt`` from the reference model.
    * - ``recovery``
@@ -73,6 +78,41 @@ runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
        returned slowly at m = 4 (R2), and latency and pacing at m = 3 from a
        source that never pauses (R4).
 
+The bench's processes meet at clock edges in a fixed order, so both
+simulators give the same values on every port at every edge. The two monitors
+and the register server wait for every other process that the edge woke
+(``#0``) before they read the bench's queues and flags. The AXI4-Lite master
+and the refills draw from random sequences of their own, and no call takes
+two random draws as arguments, because the order in which arguments are
+evaluated is not defined.
+
+Resets from other start states
+------------------------------
+
+These targets repeat ``test=resets`` from other start states. Each prints a
+line per run with its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Simulator
+     - Start state
+   * - ``make bench-reset-random``
+     - Verilator, built with ``--x-initial unique --x-assign unique``
+     - Every register, SRAM word and uninitialised bench variable drawn from
+       ``+verilator+seed+N``, seeds 1 to 5 (``BENCH_RANDOM_SEEDS``)
+   * - ``make sim-reset-x``
+     - Four-state simulator
+     - Every register and SRAM word unknown, seeds 1 to 3 (``SIM_SEEDS``)
+   * - ``make sim-reset-random``
+     - Four-state simulator
+     - Random two-state values in the design, seeds 1 to 3
+
+In each, every reset alone and both together fall at every core cycle of a
+refill and of a read at their minimum length, as listed for ``test=resets``,
+and a few sectors of traffic and a register check follow.
+
 Results
 -------
 
@@ -85,7 +125,56 @@ uncovered branches are in the sequencer. They serve beats that take two
 cycles, which only occur when m exceeds ``NUM_ENGINES``, so only the
 two-engine bench reaches them. The mutant check passes, with the two survivors below again the only ones.
 
-The new checks were each seen to fail once. The cases of the second review
+On commit ``5b687e6``, whose RTL is unchanged since ``c1acd33``, with the
+bench described here, all eleven runs and both two-engine runs pass in
+Verilator (1.7 s for the eleven) and in the four-state simulator (7.8 s).
+The workload gives 0.988 ingest beats a cycle, and the latencies are 3 and 5.
+A probe in a scratch copy of the bench top printed every port at every
+``core_clk`` cycle, and the two simulators' traces were identical for all 13
+runs. The RTL therefore shows no race between the domains on the bench's
+aligned clocks. ``make bench-reset-random`` passes for seeds 1 to 5 (0.3 s
+each), ``make sim-reset-x`` for seeds 1 to 5 and ``make sim-reset-random`` for
+seeds 1 to 3 (about 1 s each).
+
+Before this change the first AXI4-Lite request after a core reset in
+``test=resets`` was taken at edge B + 11 in Verilator and B + 10 in the
+four-state simulator. The RTL was not the cause. A test woken by a
+``core_clk`` edge forked processes that queued five writes, and Verilator ran
+them before the monitor's process of that edge while the four-state simulator
+ran them after it. The source therefore started one cycle earlier in
+Verilator, and the whole run shifted. With the fix both print B + 11 there.
+The ready-edge cases print the same edges in both simulators, which are
+those of the interface specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset, with a request waiting
+     - AXI4-Lite readies launched as 1
+     - ``s_axis_tready`` launched as 1
+   * - ``core_rst_n`` alone
+     - Core edge B + 4 or B + 5, by the phase of the pin
+     - Core edge B + 4
+   * - ``cfg_rst_n`` alone
+     - ``cfg_clk`` edge B + 4
+     - Not held by the bench's traffic
+   * - Both, pins falling together
+     - ``cfg_clk`` edge B + 4 of ``cfg_rst_n``
+     - The ``core_clk`` edge after ``cfg_clk`` edge B + 3
+
+The new checks were each seen to fail once. Copies of the RTL in the build
+folder made ``test=resets`` fail in the four-state simulator. A copy whose
+AXI4-Lite slave stayed closed one ``cfg_clk`` edge longer after a core reset
+failed with 14 errors, and one that did so after ``cfg_rst_n`` failed with 41,
+all of them late readies. A copy whose slave did not wait for the core
+domain's registers failed with early readies, as did a copy whose ingest
+launched ``s_axis_tready`` from edge B + 2. A copy whose ingest held
+``s_axis_tready`` one edge longer failed with 32 late ones. A copy of the
+ingest without the reset of one valid bit failed ``make sim-reset-x`` on both
+seeds tried and ``make bench-reset-random`` on seed 4 of 5, where the random
+start set that bit.
+
+The earlier checks were each seen to fail once. The cases of the second review
 failed on the design of commit ``74ab5f3`` (run ``review2-1``). A wrapper
 around the block that held the credit enable high or one cycle late, held the
 header marker high, lost or counted credits against the rules, or padded with
@@ -121,10 +210,16 @@ The following are not tested by any run:
 - an AXI4-Lite write whose AW is taken without its W, because the block raises
   both readies together; the check for it has never been seen to fail,
 - ``test=recovery`` and ``test=framing`` at two engines,
-- the edge at which the readies rise after a reset, which the specification
-  leaves open; the bench prints it (the first AXI4-Lite request after a core
-  reset is taken at edge B + 10 or B + 11, as Verilator and the simulator
-  order events differently).
+- the exact edge of ``s_axis_tready`` after ``cfg_rst_n`` alone, where the
+  ingest may lack room. The bench checks only that it stays 0 while held.
+- the exact edge of an AXI4-Lite ready whose request reached the pins after
+  the first launch edge, or while an access was still in progress. Only the
+  early side is checked there.
+- the order of the bench's processes rests on ``#0``, which both simulators
+  as installed run after the other processes of the time step. The identical
+  port traces are the evidence, and no target repeats that comparison.
+- a fault that only some random values show is found only by the seeds that
+  draw them. The copy above was caught by one seed of five.
 
 Own checks on netlists
 ----------------------
