@@ -14,7 +14,7 @@ SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/fakeram7_256x256.sv tb/mode
 	tb/models/ICGx1_ASAP7_75t_L.sv
 POPPY_FLAGS := -I tb --timescale 1ns/1ps --threads $(POPPY_THREADS)
 
-.PHONY: sim sim-n2 sim-reset-random
+.PHONY: sim sim-n2 sim-reset-random sim-reset-x
 
 $(SIM_DIR)/%.f: tb/%.sv $(SIM_SOURCES)
 	mkdir -p $(SIM_DIR)
@@ -64,5 +64,29 @@ sim-reset-random: $(SIM_DIR)/ardmore_ecs_tb.f
 	  fi; \
 	  printf 'sim: resets from a random start, seed %-4s %s\n' $$seed $$result; \
 	  if [ $$result = FAIL ]; then grep -m 5 -i 'BENCH FAIL\|error' $$log | sed 's/^/    /'; fi; \
+	done; \
+	exit $$failed
+
+# The same runs from X: poppy starts every register and memory word unknown unless told otherwise, and the bench
+# checks that no control output is unknown once reset has acted
+SIM_X_RUNS ?= resets
+sim-reset-x: $(SIM_DIR)/ardmore_ecs_tb.f
+	@failed=0; \
+	for seed in $(SIM_SEEDS); do \
+	  for run in $(SIM_X_RUNS); do \
+	    log=$(SIM_DIR)/$${run}_x_$$seed.log; \
+	    start=$$(date +%s); \
+	    $(POPPY) sim -f $(SIM_DIR)/ardmore_ecs_tb.f --top ardmore_ecs_tb $(POPPY_FLAGS) --seed $$seed +test=$$run \
+	      +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    last=$$(grep -v '^$$' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      result=pass; \
+	    else \
+	      result=FAIL; failed=1; \
+	    fi; \
+	    printf 'sim: %s from X, seed %-4s %s, %s s\n' $$run $$seed $$result $$(( $$(date +%s) - start )); \
+	    if [ $$result = FAIL ]; then grep -m 5 -i 'BENCH FAIL\|error' $$log | sed 's/^/    /'; fi; \
+	  done; \
 	done; \
 	exit $$failed
