@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=model_case",
       "+test=recovery",
-      "+test=framing"
+      "+test=framing",
+      "+test=axi_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,11 +4,13 @@ Design review findings
 The plan was reviewed against the requirements before design work began
 (R1 to R12), and again once the first layout had signed off (R13 to R16). The
 changes for R13 to R15 were reviewed in turn (R17 to R20), and testing them
-found R21. R22 came from comparing the two simulators. Each finding below
-came with a failing case, and the plan carries its fix. The last column names the test or run that covers the finding and
-says whether it has run. Bench runs are named by their plusargs (``test=NAME``). Every bench run
-named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
-``make bench-n2`` pass.
+found R21. R22 came from comparing the two simulators, and R23 and R24 from
+the collision and write-ordering tests. Each finding below came with a failing
+case, and the plan carries its fix. The last column names the test or run that
+covers the finding and says whether it has run. Bench runs are named by their
+plusargs (``test=NAME``). Every bench run named below passes on commit
+``BENCH_COMMIT``, in Verilator and in the four-state simulator, and so do the
+runs of ``make bench-n2``.
 
 .. list-table::
    :header-rows: 1
@@ -235,4 +237,27 @@ named below passes on commit ``568afde`` (run ``signoff-4``), and both runs of
        each reset and both together, exact for the specified clock relation.
        The bench orders its processes at an edge, so both simulators agree.
      - ``test=resets`` with a request waiting across each reset. Every run
-       asserts the edge at each reset. Not in the runs of commit ``568afde``.
+       asserts the edge at each reset.
+   * - R23
+     - A ``STREAM_GEOMETRY`` write one core cycle before its stream's segment
+       opens: the interface specification said the opening segment takes the
+       new k and m, but the sequencer reads a registered copy of the geometry,
+       so the segment kept the old ones (``test=collisions``, write one cycle
+       before the open).
+     - Minor, as no port shows the cycle in which a write lands
+     - The interface specification gives the design's behaviour: a segment
+       that opens in the write's cycle or the next keeps the old geometry, and
+       every open after the write's response takes the new one.
+     - ``test=collisions``: each write swept a core cycle at a time across an
+       open, with a cover for each collision.
+   * - R24
+     - A master that holds ``s_axil_wvalid`` until it sees
+       ``s_axil_awready`` never completes its write, because the slave raises
+       both readies only once both valids are present. The interface
+       specification did not say so.
+     - Minor, as the AXI protocol forbids such a master
+     - The interface specification states the slave's dependency and the
+       protocol's rule that a master never waits for one ready before raising
+       the other valid.
+     - ``test=axi_order``: W behind AW and AW behind W by 1 to 4 cycles, and
+       masters that hold one valid for 24 cycles.

@@ -20,8 +20,15 @@ write. Every run also asserts that no port completes a transfer while the
 logic behind it is in reset, and that each ready rises again at exactly the
 edge that the interface specification gives in section Resets. Runs are
 selected with ``+test=NAME``. Sign-off
-runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
+runs the first twelve in Verilator. ``make bench`` runs them in Verilator and
 ``make sim`` in the four-state simulator.
+
+The bench's own builds (``make bench``, ``make bench-n2``, ``make sim`` and
+``make sim-n2``) define ``ECS_PROBES``, which adds probes inside the block:
+two assertions in every run (see Surviving mutants) and the cover properties of
+``test=collisions``. Sign-off builds the bench without the define, because its
+runs must see the ports alone and also run on netlists, so ``test=collisions``
+runs only in the bench's own builds.
 
 .. list-table::
    :header-rows: 1
@@ -73,10 +80,28 @@ runs the first eleven in Verilator. ``make bench`` runs them in Verilator and
      - Two sectors with ``tlast`` on data beats 1, 15, 16, 31, 32, 33 and 40,
        each followed by a write that must start on the next sector boundary
        (R16).
-   * - ``r2``, ``r4``
+   * - ``axi_order``
+     - AXI4-Lite writes whose W follows AW by 1 to 4 ``cfg_clk`` cycles, whose
+       AW follows W by 1 to 4, and whose master holds one valid until the
+       other channel's ready, each with ``s_axil_bready`` raised before
+       ``s_axil_bvalid`` and 0, 1, 3 and 6 cycles after it. Each shape makes a
+       refill, whose ``FREE_COUNT`` and base are checked, and one of a
+       geometry write, a refused geometry write, a coefficient write, a
+       select write and a write with partial strobes, each read back. A held
+       valid is raised after 24 cycles (``+hold_limit=N``, 0 for never).
+   * - ``collisions``
+     - Bench builds only. A ``FREE_PUSH``, a ``TABLE_SELECT`` write and a
+       ``STREAM_GEOMETRY`` write, each swept a core cycle at a time from 6
+       cycles after to 8 cycles before a segment open of stream 3, and refills
+       with one base left, into a full list and into an empty list with a beat
+       waiting. The run prints its cover counts and fails on a cover never
+       hit.
+   * - ``r2``, ``r4``, ``recovery``, ``framing``
      - ``make bench-n2``, at ``NUM_ENGINES`` = 2: parity credits withheld and
-       returned slowly at m = 4 (R2), and latency and pacing at m = 3 from a
-       source that never pauses (R4).
+       returned slowly at m = 4 (R2), latency and pacing at m = 3 from a
+       source that never pauses (R4), and the two runs above. Write B of the
+       recovery run's header cases is given m = 2 there, because it must take
+       a beat every cycle.
 
 The bench's processes meet at clock edges in a fixed order, so both
 simulators give the same values on every port at every edge. The two monitors
@@ -116,35 +141,58 @@ and a few sectors of traffic and a register check follow.
 Results
 -------
 
-On commit ``568afde`` (run ``signoff-4``) every bench run passes in
-Verilator: 0.987 ingest beats a cycle, a data latency of 3 and a parity latency
-of 5. The eleven runs take about 2.2 s of simulation together, and all of them
-and both two-engine runs also pass in the four-state simulator. Coverage
-reaches 98.4% of lines and 98.4% of branches against a bar of 90%. The three
+Every target below was run on commit ``BENCH_COMMIT``, whose RTL is unchanged
+since ``c1acd33``, and passed. The workload gives 0.988 ingest beats a cycle,
+and the data and parity latencies are 3 and 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - Result
+     - Simulated time, all runs
+   * - ``make bench`` (Verilator)
+     - The twelve of sign-off and ``collisions``
+     - All pass
+     - 2.1 s
+   * - ``make sim`` (four-state simulator)
+     - The same
+     - All pass
+     - 9.4 s, building included
+   * - ``make bench-n2`` and ``make sim-n2``
+     - ``r2``, ``r4``, ``recovery``, ``framing``
+     - All pass
+     - 0.4 s and 1.8 s
+   * - ``make bench-reset-random``
+     - ``resets``, seeds 1 to 5
+     - All pass
+     - 0.5 s a seed
+   * - ``make sim-reset-x`` and ``make sim-reset-random``
+     - ``resets``, seeds 1 to 3
+     - All pass
+     - about 1 s a seed
+
+Sign-off runs the first twelve of these in Verilator (``design.json``), and
+its bench, coverage and mutant figures for this bench are in the run record
+that the README names. Coverage reached 98.4% of lines and 98.4% of branches
+against a bar of 90% on commit ``568afde`` (run ``signoff-4``). The three
 uncovered branches are in the sequencer. They serve beats that take two
 cycles, which only occur when m exceeds ``NUM_ENGINES``, so only the
-two-engine bench reaches them. The mutant check passes, with the two survivors below again the only ones.
+two-engine bench reaches them.
 
-On commit ``5b687e6``, whose RTL is unchanged since ``c1acd33``, with the
-bench described here, all eleven runs and both two-engine runs pass in
-Verilator (1.7 s for the eleven) and in the four-state simulator (7.8 s).
-The workload gives 0.988 ingest beats a cycle, and the latencies are 3 and 5.
 A probe in a scratch copy of the bench top printed every port at every
 ``core_clk`` cycle, and the two simulators' traces were identical for all 13
-runs. The RTL therefore shows no race between the domains on the bench's
-aligned clocks. ``make bench-reset-random`` passes for seeds 1 to 5 (0.3 s
-each), ``make sim-reset-x`` for seeds 1 to 5 and ``make sim-reset-random`` for
-seeds 1 to 3 (about 1 s each).
-
-Before this change the first AXI4-Lite request after a core reset in
-``test=resets`` was taken at edge B + 11 in Verilator and B + 10 in the
-four-state simulator. The RTL was not the cause. A test woken by a
+runs of the bench before ``axi_order`` and ``collisions`` were added. The RTL
+therefore shows no race between the domains on the bench's aligned clocks.
+Before the bench's processes were ordered, the first AXI4-Lite request after a
+core reset in ``test=resets`` was taken at edge B + 10 in Verilator and B + 11
+in the four-state simulator. The RTL was not the cause. A test woken by a
 ``core_clk`` edge forked processes that queued five writes, and Verilator ran
 them before the monitor's process of that edge while the four-state simulator
-ran them after it. The source therefore started one cycle earlier in
-Verilator, and the whole run shifted. With the fix both print B + 11 there.
-The ready-edge cases print the same edges in both simulators, which are
-those of the interface specification.
+ran them after it, so the source started one cycle earlier in Verilator. The
+ready-edge cases now print the same edges in both simulators, which are those
+of the interface specification:
 
 .. list-table::
    :header-rows: 1
@@ -162,54 +210,134 @@ those of the interface specification.
      - ``cfg_clk`` edge B + 4 of ``cfg_rst_n``
      - The ``core_clk`` edge after ``cfg_clk`` edge B + 3
 
-The new checks were each seen to fail once. Copies of the RTL in the build
-folder made ``test=resets`` fail in the four-state simulator. A copy whose
-AXI4-Lite slave stayed closed one ``cfg_clk`` edge longer after a core reset
-failed with 14 errors, and one that did so after ``cfg_rst_n`` failed with 41,
-all of them late readies. A copy whose slave did not wait for the core
-domain's registers failed with early readies, as did a copy whose ingest
-launched ``s_axis_tready`` from edge B + 2. A copy whose ingest held
-``s_axis_tready`` one edge longer failed with 32 late ones. A copy of the
-ingest without the reset of one valid bit failed ``make sim-reset-x`` on both
-seeds tried and ``make bench-reset-random`` on seed 4 of 5, where the random
-start set that bit.
+In ``test=axi_order`` every write completes once, with its response and
+read-back value as the model gives them, whatever the order of AW and W and
+the timing of ``s_axil_bready``. The block raises ``s_axil_awready`` and
+``s_axil_wready`` together, once it has seen both valids, which the AXI
+protocol allows a slave to do, and the interface specification states it. A
+master that holds WVALID until AWREADY, or AWVALID until WREADY, breaks the
+protocol's own rule and waits for ever. The run's holding master raises the
+held valid after 24 cycles, and the write then completes normally.
 
-The earlier checks were each seen to fail once. The cases of the second review
-failed on the design of commit ``74ab5f3`` (run ``review2-1``). A wrapper
-around the block that held the credit enable high or one cycle late, held the
-header marker high, lost or counted credits against the rules, or padded with
-non-zero beats made at least one run fail. The assertion that no port accepts
-a transfer in reset fired when a wrapper held a ready one edge longer, and the
-check that an AXI4-Lite access without a handshake leaves no trace failed on
-the RTL of commit ``28652a6`` (79 errors in ``test=resets``).
+``test=collisions`` places each write by the core cycle in which the request
+is performed, which is the cycle after which the register reads back its new
+value, and each open by the cycle in which the segment's first data beat is
+issued. Both are taken from probes, because no port shows them. The outcomes
+are checked at the ports (responses, ``FREE_COUNT``, ``STATUS`` and the east
+beats), except the geometry that a segment latched, which is read inside the
+block and then given to the model.
 
-Two mutants survive. Both were read against the RTL and neither changes what
-the block presents at its ports, so no test can catch them:
+.. list-table::
+   :header-rows: 1
 
-- The reset of engine 0's E2 valid bit held off. The sequencer's issue valid is
-  itself cleared by the same reset one stage earlier, so the only effect is one
-  more accumulator write of the beat in flight while the core domain is in
-  reset. Every segment opens again after that reset at its first shard, which
-  writes without reading, so the stale word is never read.
-- The configuration's response error loaded in every cycle instead of only when
-  a request is performed. The request fields stay fixed until the next request,
-  and ``cfg_clk`` samples the response on the second ``core_clk`` edge after the
-  request, before a change of state that the access caused can reach it.
+   * - Collision
+     - Outcome in the interface specification
+     - Seen, write cycle minus open cycle from +6 to -8
+   * - ``FREE_PUSH`` and an open, one base left
+     - Both take effect
+     - OKAY and one base after each case, and the pushed base opens the next
+       segment
+   * - ``FREE_PUSH`` into a full list and an open
+     - Refused only if the list held 32 bases before that cycle
+     - SLVERR from 0 to -8, OKAY from +1 to +6
+   * - ``FREE_PUSH`` to an empty list with a beat waiting
+     - The beat is issued later with the pushed base
+     - As specified, with the open 2 cycles after the push
+   * - ``TABLE_SELECT`` write and an open
+     - The opening segment latches the old select
+     - Old select from +6 to 0, new from -1 on
+   * - ``STREAM_GEOMETRY`` write and that stream's open
+     - The opening segment latches the old k and m in the write's cycle and
+       the next, the new ones from the second cycle after the write
+     - Old geometry from +6 to -1, new from -2 on
+
+The first sweep found the geometry kept one cycle longer than the interface
+specification then said (only in the write's own cycle). The sequencer reads
+k and m from a copy of the geometry registers that is one cycle behind them,
+by design, and no port shows the cycle in which a write lands, so the
+specification was corrected to the design's behaviour (design review, R23)
+and the check follows it.
+
+The new checks were each seen to fail once:
+
+- The ready-edge assertions, on copies of the RTL in the build folder run with
+  ``test=resets`` in the four-state simulator. A copy whose AXI4-Lite slave
+  stayed closed one ``cfg_clk`` edge longer after a core reset failed with 14
+  errors, and one that did so after ``cfg_rst_n`` failed with 41, all of them
+  late readies. A copy whose slave did not wait for the core domain's
+  registers failed with early readies, as did a copy whose ingest launched
+  ``s_axis_tready`` from edge B + 2. A copy whose ingest held
+  ``s_axis_tready`` one edge longer failed with 32 late ones.
+- The start-state runs, on a copy of the ingest without the reset of one valid
+  bit: it failed ``make sim-reset-x`` on both seeds tried and
+  ``make bench-reset-random`` on seed 4 of 5, where the random start set that
+  bit.
+- ``test=axi_order`` with ``+hold_limit=0``, where the held valid is never
+  raised, stops at the bench's watchdog: ``AXI4-Lite write to 010 never
+  completed (AW not taken, W not taken)``.
+- In ``test=collisions``, the geometry check failed on the RTL against the
+  specification's earlier rule, as above. The select and refill checks failed
+  on a copy of the RTL with ``TABLE_SELECT`` and the full flag of the free
+  list each registered one cycle late (select at -1, refill into a full list
+  at +1). With the sweep cut short (``+sweep_last=5``), 15 covers were never
+  hit and the run failed.
+- The two assertions of the next section fired on their mutants, made by hand
+  in a copy of the RTL, in both simulators, and pass on the RTL.
+
+The checks of the second review failed on the design of commit ``74ab5f3``
+(run ``review2-1``). A wrapper around the block that held the credit enable
+high or one cycle late, held the header marker high, lost or counted credits
+against the rules, or padded with non-zero beats made at least one run fail.
+The assertion that no port accepts a transfer in reset fired when a wrapper
+held a ready one edge longer, and the check that an AXI4-Lite access without a
+handshake leaves no trace failed on the RTL of commit ``28652a6`` (79 errors in
+``test=resets``).
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves the same two survivors. Neither changes what
+the block presents at its ports, and sign-off's bench sees only the ports, so
+none of its runs can catch them. Each breaks a rule of the design, which the
+bench's own builds assert through their probes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Assertion
+     - Fails in
+   * - The reset of engine 0's E2 valid bit held off
+     - The valid bit of the beat in flight survives the first reset edge, so
+       the accumulator bank reads that beat's partial sum in the first cycle
+       of the reset. The sequencer's issue valid is cleared by the same edge
+       and nothing is written, so no output changes.
+     - No accumulator bank is enabled from edge A + 5 to edge B + 4 of a core
+       reset
+     - ``test=resets``
+   * - The configuration's response error loaded in every cycle instead of
+       only when a request is performed
+     - The request fields stay fixed until the next request, and ``cfg_clk``
+       samples the response on the second ``core_clk`` edge after the
+       request, before a change that the access caused can reach it.
+     - The response error and data change only at the edge after a performed
+       request
+     - ``test=tables`` and ``test=collisions``
 
 Not covered
 -----------
 
 The following are not tested by any run:
 
-- the same-cycle collisions of a refill, a geometry write or a select write
-  with a segment open, which the bench cannot align from outside the block,
+- the same-cycle collisions in sign-off, because ``test=collisions`` needs the
+  probes,
 - error counter saturation at 65,535 and the wrap of the 17-bit index and
   sequence number (the reference model's tests cover both),
 - scan behaviour beyond ``scan_en`` pulses during reset; scan shift is checked
   on the placed netlist by its own script,
 - an AXI4-Lite write whose AW is taken without its W, because the block raises
   both readies together; the check for it has never been seen to fail,
-- ``test=recovery`` and ``test=framing`` at two engines,
 - the exact edge of ``s_axis_tready`` after ``cfg_rst_n`` alone, where the
   ingest may lack room. The bench checks only that it stays 0 while held.
 - the exact edge of an AXI4-Lite ready whose request reached the pins after
