@@ -6,13 +6,14 @@ POPPY ?= poppy
 POPPY_THREADS ?= 3
 SIM_DIR := build/tb/poppy
 SIM_RUNS ?= workload latency geometry errors backpressure tables seals resets recovery framing \
-	$(if $(wildcard tests/cases/model_case.txt),model_case)
-SIM_N2_RUNS ?= r2 r4
+	$(if $(wildcard tests/cases/model_case.txt),model_case) axi_order collisions
+SIM_N2_RUNS ?= r2 r4 recovery framing
 SIM_SEEDS ?= 1 2 3
 SIM_PERIOD_NS ?= 1
 SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_L.sv
-POPPY_FLAGS := -I tb --timescale 1ns/1ps --threads $(POPPY_THREADS)
+# ECS_PROBES adds the bench's probes into the block, which sign-off leaves out
+POPPY_FLAGS := -I tb --timescale 1ns/1ps --threads $(POPPY_THREADS) -D ECS_PROBES
 
 .PHONY: sim sim-n2 sim-reset-random sim-reset-x
 
