@@ -9,7 +9,7 @@ the collision and write-ordering tests. Each finding below came with a failing
 case, and the plan carries its fix. The last column names the test or run that
 covers the finding and says whether it has run. Bench runs are named by their
 plusargs (``test=NAME``). Every bench run named below passes on commit
-``BENCH_COMMIT``, in Verilator and in the four-state simulator, and so do the
+``8528c4c``, in Verilator and in the four-state simulator, and so do the
 runs of ``make bench-n2``.
 
 .. list-table::

@@ -141,7 +141,7 @@ and a few sectors of traffic and a register check follow.
 Results
 -------
 
-Every target below was run on commit ``BENCH_COMMIT``, whose RTL is unchanged
+Every target below was run on commit ``8528c4c``, whose RTL is unchanged
 since ``c1acd33``, and passed. The workload gives 0.988 ingest beats a cycle,
 and the data and parity latencies are 3 and 5.
 
