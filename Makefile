@@ -101,3 +101,10 @@ hold-classes: $(FINAL_DEF)
 	  HOLD_SDC=constraints/$(TOP)_flow.sdc HOLD_SPEF=build/pnr/results/6_final.spef HOLD_CHAINS=$(FINAL_CHAINS) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/report_hold_classes.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA-1212' | tee build/pnr/reports/hold_classes.rpt; exit $${PIPESTATUS[0]}
+
+# Pictures committed under runs/images, from the routed layout and its global route
+.PHONY: run-images
+run-images: pnr-images pnr-routed-image
+	magick build/pnr/images/grt_placement.png -resize 560x -colors 256 runs/images/placement.png
+	magick build/pnr/images/grt_congestion_M6.png -resize 560x -colors 256 runs/images/grt_congestion_m6.png
+	cp build/pnr/images/routed.png build/pnr/images/routed_crop.png runs/images/

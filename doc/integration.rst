@@ -188,6 +188,44 @@ The LEF gives every pin exactly.
      - x 64.9
      - x 103.8
 
+Placing the block
+-----------------
+
+The chip holds two instances, one behind each port, and each must face its
+receive path with its west edge, where the ingest pins are. Every signal pin
+lies on a routing track of the kit's grid: the M4 pins at y = 0.012 um plus a
+multiple of 0.048 um, and the M5 pins at x = 0.012 um plus a multiple of 0.048
+um, counted from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Ingest pins
+     - Origin, so that the pins stay on the chip's tracks
+     - Use
+   * - ``N`` (R0), as signed off
+     - West
+     - x and y multiples of 0.048 um
+     - A receive path to the west of the block
+   * - ``FN`` (mirrored in x)
+     - East
+     - x = 0.012 um plus a multiple of 0.048 um, y a multiple of 0.048 um
+     - A receive path to the east of the block
+
+A mirrored copy is allowed. It swaps the west and east edges, so the ingest
+pins face east and the write-buffer ports west, each edge keeping its pins'
+order from south to north, and it reverses the order of the north pins from
+west to east. Because the block is 276.3 um wide, which is not a multiple of
+the M5 pitch, the mirrored copy's north pins fall 0.012 um off the tracks of
+an origin that suits ``N``, which is why its origin differs (OpenROAD's
+``place_macro`` snaps a macro to the tracks). Timing, IR drop and the rules
+checked by sign-off do not depend on the orientation, because a mirrored
+layout has the same wires. The orientations ``S`` and ``FS`` would put the
+AXI4-Lite, clock, reset and scan pins on the south edge, away from the chip's
+control side, and were not considered. Sign-off ran on ``N`` alone, so a
+``FN`` copy has no run of its own.
+
 Power
 -----
 

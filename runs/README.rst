@@ -159,3 +159,23 @@ standard-cell and macro area in um2.
      - 0
      - 29,943
      - `signoff-5.rst <signoff-5.rst>`_
+   * - ``route-3``
+     - ``338d976``
+     - GDS with the scan chains ordered by clock leaf: 1,119 hold buffers
+     - +70.0 (sign-off)
+     - 0
+     - +9.34 (sign-off)
+     - 0
+     - 0 (router)
+     - 29,701
+     - `route-3.rst <route-3.rst>`_
+   * - ``signoff-6``
+     - ``338d976``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass
+     - +70.0
+     - 0
+     - +9.34
+     - 0
+     - 0
+     - 29,701
+     - `signoff-6.rst <signoff-6.rst>`_
