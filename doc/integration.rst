@@ -41,9 +41,9 @@ Every view is written from the final routed database into ``build/views/``.
        to its ``scan_out`` bit.
    * - SPEF
      - ``ardmore_ecs.spef``
-     - Resistance, capacitance and coupling of every routed net, extracted with
-       the kit's rules. The kit has one set of rules, so the file serves both
-       corners.
+     - Resistance, capacitance and coupling of every routed net, extracted by
+       OpenROAD with the kit's rules and via resistances, as sign-off extracts
+       them. The kit has one set of rules, so the file serves both corners.
    * - SDC
      - ``ardmore_ecs_func.sdc``, ``ardmore_ecs_shift.sdc``
      - The sign-off constraints of each mode, written out by the timer after
@@ -58,8 +58,9 @@ Building the views
 ``make views`` writes every view, checks them all and lists the files. Each
 view also has a target of its own: ``views-gds``, ``views-lef``,
 ``views-lib``, ``views-netlist``, ``views-spef`` and ``views-sdc``. The views
-are written one session at a time with 4 threads (``VIEWS_THREADS``). Writing
-and checking every view of the full block takes a little over two minutes.
+are written one session at a time with 4 threads (``VIEWS_THREADS``). The
+checks of the full block take about five and a half minutes, three of them in
+flat timing at both corners, with two OpenSTA sessions side by side.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +85,8 @@ and checking every view of the full block takes a little over two minutes.
      - ``build/views``
      - Folder of the views, their logs and the checks' files
 
-``make views-check`` reads the views as you will and fails on the first
-problem:
+``make views-check`` reads the views as you will, holds each of them against
+what it was written from, and fails on the first problem:
 
 - The GDS has the one top cell ``ardmore_ecs`` inside the die, and no empty
   cell but the SRAM macros. Where the flow's GDS lies beside the DEF, the two
@@ -94,20 +95,52 @@ problem:
   block. The outline equals the die of the DEF, every signal pin touches the
   outline, ``VDD`` and ``VSS`` are on M7, and each model has exactly the LEF's
   1,910 signal pins.
+- The LEF is compared with the DEF and the GDS. The outline must equal the
+  DEF's die and the GDS's die marker. Every signal pin must have the DEF pin's
+  layer and rectangle exactly, and its label in the GDS must lie on a pin
+  shape of that layer and rectangle, which also fixes its edge. The ``VDD``
+  and ``VSS`` straps must equal the DEF's supply pins, its M7 stripes and the
+  GDS's M7 pin shapes. Every metal layer that carries wires in the DEF or
+  shapes in the GDS must be blocked over those shapes, and a layer that
+  carries none (M8 and M9) must have neither an obstruction nor a pin.
 - OpenSTA reads the two models as two corners of one session without a
   warning, and every clock-to-output delay, early and late, is shorter at FF
   than at SS. A fast model that took the slow delays fails here.
+- Each model is compared with flat timing of the netlist at its corner, in
+  OpenSTA with the corner's SPEF and the functional SDC without port drivers,
+  clock uncertainty and port budgets. Each input's setup and hold requirement
+  and each output's early and late clock-to-output delay are taken with ideal
+  clock and input edges and the SDC's output load. The check fails where a
+  model is optimistic by more than 2 ps (``VIEWS_MODEL_LIMIT``), that is where
+  it would let your design pass what flat timing refuses, and it reports the
+  largest difference either way.
 - OpenSTA reads the netlist with the SPEF and each mode's SDC at both corners,
   and reports the worst slacks. Every chain of the chain file starts and ends
   at its ports and runs through scan flops of the netlist, and the chains hold
   every flop.
+- The netlist must have the DEF's cells, masters, ports and nets, pin by pin,
+  leaving out the cells without signal pins (taps, fillers and decaps). It
+  must be equivalent to the RTL with ``scan_en`` at 0, as the placed netlist is
+  proven (Tools, section Equivalence).
+- Each chain is traced through the netlist from its ``scan_in`` bit, through
+  buffers and inverters, and must reach the chain file's flops in its order and
+  end at its ``scan_out`` bit. The simulator then shifts through every chain of
+  the netlist with the chain file.
+- Every net of the netlist that has a load must have a ``D_NET`` in the SPEF.
+  Nets whose only pin drives them (unused carry outputs of full adders) have
+  none, and are listed in ``build/views/logs/unannotated_nets.txt``.
 
-``make views-check-bad`` runs the last three checks on a fast model with the
-slow delays, on an abstract whose ground straps are moved to M6 and on a chain
-file with one flop renamed, and passes only if each of them fails. To shift
-through every chain of the netlist view in the simulator, run ``make
-scan-shift SCAN_NETLIST=build/views/ardmore_ecs.v
-SCAN_CHAINS=build/views/ardmore_ecs_scan_chains.txt``.
+The kit's extraction rules hold one corner, so the SPEF view serves the flat
+timing of both models. To compare with other parasitics, set
+``VIEWS_FLAT_SPEF_SS`` and ``VIEWS_FLAT_SPEF_FF``.
+
+``make views-check-bad`` runs the checks on a bad copy of a view each, and
+passes only if each of them fails: a fast model with the slow delays, an
+abstract whose ground straps are moved to M6, a chain file with one flop
+renamed, an abstract with one signal pin moved along its edge, a fast model
+with one hold requirement 25 ps shorter, a netlist with one input moved to
+another net, a netlist with one XOR made an XNOR, a chain file with two
+neighbouring flops swapped, and a SPEF without the parasitics of one net.
 
 Pins
 ----
@@ -309,8 +342,12 @@ the models also carry its setup and hold checks for shift mode. Every other arc
 is the one of the functional mode, so hold ``scan_en`` at 0 by case analysis in
 your functional mode.
 
-The arcs carry no derate and no clock uncertainty. Apply your own to the block
-as to any cell. The ``minimum_period`` of ``core_clk`` is the block's own
+The setup and hold arcs include the block's own derates (5% early and late on
+cells and nets), because they stand for paths inside the block. The
+clock-to-output arcs carry no derate, so derate the block's delays as those of
+any cell, but apply no derate to its setup and hold checks. No arc carries clock
+uncertainty.
+The ``minimum_period`` of ``core_clk`` is the block's own
 register-to-register limit and includes its sign-off derates (5% on cells and
 nets, 10% on the SRAM macros) and its setup uncertainty of 30 ps.
 
@@ -436,5 +473,6 @@ What the views leave out
 - The netlist leaves out taps, fillers and decaps, and has no supply pins, so
   it does not serve LVS.
 - The SPEF comes from the kit's single set of extraction rules, so the FF
-  corner uses the same parasitics as SS.
+  corner uses the same parasitics as SS. It equals the parasitics that
+  sign-off extracted, and the models were written from it.
 - Nothing is routed over the block below M8.
