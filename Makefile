@@ -75,13 +75,14 @@ vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
 
 # Full build to GDS, the hand-off views, sign-off and the project's own checks
+# SIGNOFF_ARGS passes --record or --release to the sign-off run.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
 .PHONY: signoff own-checks
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -292,6 +292,29 @@ The block draws nothing on M8 or M9. The static IR drop limit of 2% for each
 rail covers the chip's grid and the block's own grid together, because their
 drops add, so your grid must leave room for the block's own drop.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit at TT, 0.7 V
+     - The block's own drop
+     - Left for the chip's grid, bumps and V7 vias
+   * - ``VDD``
+     - 2%, 14.0 mV
+     - 0.73%, 5.1 mV
+     - 1.27%, 8.9 mV
+   * - ``VSS``
+     - 2%, 14.0 mV
+     - 0.69%, 4.8 mV
+     - 1.31%, 9.2 mV
+
+The block's figures come from sign-off's static analysis at 81.1 mW (run
+``signoff-6``), with every M7 strap held at the supply along its whole length.
+They hold where your M8 straps cross every M7 strap of the block with vias at
+each crossing. Fewer straps or crossings add drop inside the block, which you
+must then count in your share. 62.9 mW of the power comes from the SRAM
+macros' typical view, so the drop is an estimate.
+
 Clocks
 ------
 
@@ -356,6 +379,38 @@ inputs ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and
 ``s_axil_wdata[31:20]`` have no setup check, and the outputs
 ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are always 0 and have no
 clock-to-output arc.
+
+Hold margin for flat timing
+---------------------------
+
+Every hold check inside the block meets with at least 9.34 ps at FF in
+sign-off (run ``signoff-6``). The worst path runs from the AXI4-Lite slave's
+request data into the free list and carries the 58 ps of hold uncertainty
+between the domains. The worst inside ``core_clk`` has 9.8 ps. The layout
+repairs hold to 12 ps on its own extraction, so that flat timing of the block
+inside the chip, which sees the chip's clock arrival at the two pins and may
+read a few picoseconds worse than the block alone, still finds these paths
+met. If your flat timing reads a path inside the block more than 9 ps worse
+than the block's own run, or delivers ``core_clk`` and ``cfg_clk`` further
+apart than 50 ps, hold can fail inside the block. The hold of the port paths
+is in the models' hold arcs and depends on your side of the pins.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view alone, which sign-off uses at every
+corner with a 10% derate. These figures rest on it and are estimates:
+
+- the setup and hold of every path into or out of an SRAM, among them the SRAM
+  inputs that meet hold without buffers (design review, R11) and the read
+  paths into the engines,
+- the 60 ps by which the SRAM clock pins lead their registers, and the
+  ``min_clock_tree_path`` of ``core_clk`` in the models, which is that of the
+  SRAM clock pins,
+- the power of 81.1 mW, of which 62.9 mW is the macros', and the IR drop above.
+
+The worst setup path (+70.0 ps at SS, from the sequencer into the seal queue's
+occupancy counter) and the worst hold path touch no SRAM.
 
 Port budgets
 ------------

@@ -180,7 +180,7 @@ standard-cell and macro area in um2.
      - 29,701
      - `signoff-6.rst <signoff-6.rst>`_
    * - ``views-1``
-     - ``5ca7564`` layout, checks of ``ccb1c7e``
+     - ``5ca7564`` layout, checks of ``1b2b95e``
      - Hand-off views of ``route-2`` against their sources: two faults found and mended, then every check passes
      -
      -
