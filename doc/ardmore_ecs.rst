@@ -263,7 +263,8 @@ and the centre band carries the data-out bus alone. AXI4-Lite, clocks, resets
 and scan are on the north edge.
 
 With 23,046 um2 of macros and 6,635 um2 of cells after placement (scan flops,
-taps and port buffers included) the utilization is 51.5% (run ``route-2``),
+taps and port buffers included) the utilization is 51.5% (runs ``route-2``
+and ``route-3``),
 against the 52% the plan starts from.
 
 Power grid and layers
@@ -311,7 +312,9 @@ which 9,176 are registers. Each engine with its banks is about 4,700 cells,
 the sequencer 2,970, the configuration 2,100, the ingest 1,430 and the free
 list 1,150. The placed design holds 46,338 instances, of which 7,359 are taps
 and the rest logic cells with scan flops, the ``scan_en`` tree and repair
-buffers (run ``route-2``).
+buffers (runs ``route-2`` and ``route-3``, whose placement is the same). The
+routed design holds 40,980 cells with the clock tree and the hold buffers,
+beside the 7,359 taps and the nine macros (run ``route-3``).
 
 The plan takes LVT as the base flavour. Synthesis and repair are given LVT and
 RVT cells and take RVT, which leaks less, wherever timing allows, so 95% of the
@@ -324,7 +327,7 @@ Clock tree
 
 The ``core_clk`` tree is built of LVT buffers with a skew bound of 30 ps, and
 the clock wires are estimated on M5. Its registers see a mean arrival of
-289 ps at SS and 179 ps at FF, with 25 ps of skew (run ``signoff-4``).
+288 ps at SS and 178 ps at FF, with 25 ps of skew (run ``signoff-6``).
 
 Every SRAM input must hold for 50 ps against a register of its own engine, and
 the two are clocked on the same edge. The nine SRAM clock pins are therefore
@@ -347,10 +350,14 @@ the paths between the domains.
 
 Hold is repaired only on the ends that miss it, to 5 ps after the tree and on
 global routes and to 12 ps on extracted routes, because sign-off reads up to
-4.5 ps less than the flow and a block's hold can read up to 6 ps worse in flat
-timing at the top. The routed design has 2,374 hold buffers, none of them on
-an SRAM input. Of these, 666 serve the ingest data registers, whose input delay
-has a minimum of 0 (run ``route-2``).
+4.5 ps less than the flow and a block's hold can read a few picoseconds worse
+in flat timing at the top. The scan chains are stitched by place after global
+placement and regrouped by clock leaf once the tree is built, so that a shift
+path joins two flops on one leaf wherever it can (801 of 9,160 links cross
+between leaves). The routed design has 1,119 hold buffers, none of them on an
+SRAM input: 676 serve the ingest inputs, whose input delay has a minimum of 0,
+100 the AXI4-Lite inputs, 86 the paths between the domains, 72 the shift
+paths and the rest other paths of ``core_clk`` (run ``route-3``).
 
 RTL freeze
 ----------

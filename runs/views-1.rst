@@ -169,9 +169,9 @@ annotated.
 Checks that fail on a bad copy
 ------------------------------
 
-``make views-check-bad`` passed in the first pass: each check failed on its
-bad copy with a verdict of its own. The model case compares with the flat
-timing above and must fail on the hold arcs.
+``make views-check-bad`` passed in both passes (4.3 minutes in the second):
+each check failed on its bad copy with a verdict of its own. The model case
+compares with the flat timing above and must fail on the hold arcs.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ timing above and must fail on the hold arcs.
      - The same chain file
      - ``SCAN SHIFT FAIL (simulator exit 1, testbench verdict FAIL, 2.3 s)``
    * - ``views-check-spef``
-     - SPEF without the first ``D_NET`` (net ``_00001_``)
+     - SPEF without the first ``D_NET`` (net ``_00001_`` in the first pass, ``cfg_clk`` in the second)
      - 1 net with a load has no parasitics
 
 The three earlier cases (a fast model with the slow delays, the ground straps
@@ -223,5 +223,3 @@ Not checked
   obstructions is not checked.
 - No extraction was run for each corner: the kit's rules hold one corner, and
   sign-off's SS, TT and FF files are identical.
-- ``make views-check-bad`` was not run again after the SPEF view and the
-  delay comparison changed.
