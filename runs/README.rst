@@ -189,3 +189,13 @@ standard-cell and macro area in um2.
      -
      -
      - `views-1.rst <views-1.rst>`_
+   * - ``signoff-7``
+     - ``b1d7a98``
+     - ``make signoff`` from a clean checkout, figures recorded: SIGNOFF PASS, own checks pass
+     - +70.0
+     - 0
+     - +9.34
+     - 0
+     - 0
+     - 29,701
+     - `signoff-7.rst <signoff-7.rst>`_

@@ -1,17 +1,17 @@
 name,figure,value
 ardmore_ecs,bench_data_latency_cycles,3
-ardmore_ecs,bench_ingest_beats_per_cycle,0.9873
+ardmore_ecs,bench_ingest_beats_per_cycle,0.9878
 ardmore_ecs,bench_parity_latency_cycles,5
-ardmore_ecs,cell_area_um2,6682.44
+ardmore_ecs,cell_area_um2,6654.95
 ardmore_ecs,core_area_um2,57578.3
 ardmore_ecs,die_area_um2,58658.5
 ardmore_ecs,excepted_endpoints,8
 ardmore_ecs,exceptions,5
-ardmore_ecs,hold_slack_ns,0.008808
+ardmore_ecs,hold_slack_ns,0.00934
 ardmore_ecs,max_delays_ns,1
 ardmore_ecs,period_ns,1
-ardmore_ecs,power_mw,81.191
-ardmore_ecs,setup_slack_ns,0.071847
+ardmore_ecs,power_mw,81.0872
+ardmore_ecs,setup_slack_ns,0.070011
 ardmore_ecs,synth_cells,32678
 ardmore_ecs,timed_endpoints,53924
-ardmore_ecs,wire_length_um,628514
+ardmore_ecs,wire_length_um,633293

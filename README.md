@@ -15,40 +15,67 @@ integration notes for the chip team.
 
 ## Status
 
-The design is routed at full size and signed off. The RTL was revised after a
-second review of the plan (a header marker and a credit enable for recovery
-from a core reset of the block alone, 50 ps of skew allowed between the clock
-pins, ports that close before a reset clears the registers) and laid out
-again with the same outline. `make signoff` from a clean checkout of commit
-`5ca7564` rebuilt the layout of run `route-2` byte for byte, and `signoff run`
-gave SIGNOFF PASS on it with every one of the project's own checks passing
-(run `signoff-5`). The figures below were recorded in run `signoff-4` on the
-same layout, and every run is listed in [runs/README.rst](runs/README.rst).
+The design is routed at full size and signed off. `make signoff` from a clean
+checkout of commit `b1d7a98` rebuilt the layout of run `route-3`, wrote and
+checked the hand-off views, and `signoff run` gave SIGNOFF PASS with every one
+of the project's own checks passing (run `signoff-7`, which recorded
+`runs/signoff.csv`). The figures below come from that run unless the last
+column names another, and every run is listed in
+[runs/README.rst](runs/README.rst). The hand-off and what the chip team must
+know are in the integration notes (`doc/integration.rst`), and the views'
+checks in run `views-1`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +71.8 ps, worst of both modes and all corners | `signoff-4` |
-| Hold at SS and FF | met | +8.81 ps, worst of both modes and all corners | `signoff-4` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `signoff-4` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.987 | `signoff-4` |
-| Data latency | at most 5 cycles | 3 | `signoff-4` |
-| Parity latency | at most 7 cycles | 5 | `signoff-4` |
-| Static IR drop | within 2% per rail | 0.73% VDD, 0.69% VSS | `signoff-4` |
-| Cells | about 47,000 | 32,687 synthesized at 4 engines; 46,338 placed instances, of which 7,359 taps | `route-2` |
-| Utilization at start | 52% | 51.5% after placement | `route-2` |
-| Outline | about 1.3 times as wide as tall | 276.3 x 212.3 um, 1.30 | `route-2` |
-| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-2` |
-| SRAM inputs without hold buffers (R11) | every input | 2,202 of 2,202 | `route-2` |
-| SLVT share | at most 32% | 0% | `signoff-4` |
-| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-4` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff-5` |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps, worst of both modes and all corners | `signoff-7` |
+| Hold at SS and FF | met | +9.34 ps, worst of both modes and all corners | `signoff-7` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `signoff-7` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | `signoff-7` |
+| Data latency | at most 5 cycles | 3 | `signoff-7` |
+| Parity latency | at most 7 cycles | 5 | `signoff-7` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS (estimate: SRAM power from a typical view) | `signoff-7` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um, 1.30 to 1 | `signoff-7` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | `signoff-7` |
+| Placed instances | no target | 40,980 cells after routing (clock tree and 1,119 hold buffers included), 7,359 taps, 9 macros, 118,007 fill and decap cells | `route-3` |
+| Utilization at start | 52% | 51.5% after placement | `route-3` |
+| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-3` |
+| SRAM inputs without hold buffers (R11) | every input | every input | `route-3` |
+| SLVT share | at most 32% | 0% | `signoff-7` |
+| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-7` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | `signoff-7` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record not applicable in a recording run) | `signoff-7` |
 
-The SRAM macros have a typical timing view alone, so every figure on their
-paths is an estimate. The hold margin at FF is thin (+8.8 ps, from the
-AXI4-Lite slave's request data into the free list, a path that also carries
-the 50 ps of pin skew), and the congestion at the corners of the east
-units' banks needed M6 to be derated less than the other layers (run
-`route-2`).
+### Closed, open and weak
+
+Closed since the last landing: the completed targets (the die-area goal and
+the east-port budget of `m_credit_enable`), the hand-off views held against
+their sources (run `views-1`), the integration notes on placement, IR-drop
+share, hold margin and estimates, the ready edges after each reset, the
+AXI4-Lite write ordering, the same-cycle collisions and resets from random
+and unknown start states (verification page), and the scan order that halved
+the hold buffers (run `route-3`).
+
+What stays open or weak:
+
+- Setup has +70.0 ps at SS, on the sequencer's path into the seal queue's
+  occupancy counter, a chain of eight gates that no repair shortened. Hold has
+  +9.34 ps at FF, on a path between the domains that carries the 50 ps of pin
+  skew.
+- Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
+  616 in `signoff-7`), drawn anew for each run; a rule broken only in a
+  window that was not drawn would not show. No metal fill is inserted.
+- The SRAM macros have a typical timing view alone, so every figure on their
+  paths, the power and the IR drop are estimates (integration notes, section
+  Estimates).
+- The router's estimate still finds 1.2% of the die above what detailed
+  routing can fill, at the corners of the east units' bank b, although
+  detailed routing ends clean.
+- Not covered by a test that sign-off runs: the same-cycle collisions and the
+  two mutant assertions, which need probes inside the block and run only in
+  the bench's own builds. Two mutants survive sign-off's check for that
+  reason (verification page).
+- A mirrored (`FN`) copy of the block is allowed by the integration notes but
+  has no run of its own.
 
 ## Building
 
@@ -62,14 +89,19 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | --- | --- |
 | `make model-test` | Reference model known-answer tests |
 | `make bench`, `make bench-n2` | Testbench runs in Verilator, at 4 and at 2 engines |
+| `make sim`, `make sim-n2` | The same runs in the four-state simulator |
+| `make bench-reset-random`, `make sim-reset-x`, `make sim-reset-random` | `test=resets` from random and unknown start states |
 | `make lint` | Lint at 2, 3 and 4 engines |
 | `make synth` | Synthesized netlist `build/synth/ardmore_ecs.v` |
 | `make floorplan place cts grt route` | Layout databases and DEF of each stage in `build/pnr/results/` |
 | `make final` | Routed DEF and GDS in `build/pnr/final/` |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, scan netlist and chains, SPEF, SDC |
 | `make floorplan-check`, `make vt-share` | The placed design against the floorplan, scan and SLVT targets |
+| `make hold-classes` | The routed design's hold buffers by the kind of path they serve |
+| `make views-check`, `make views-check-bad` | Every hand-off view against what it was written from, and each check on a bad copy |
+| `make run-images` | The pictures in `runs/images` from the routed layout |
 | `make scan-shift`, `make reset-x` | Scan shift through every chain, and no unknown control output after reset |
-| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run` and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
 | `make ci` | The CI steps below |
 
 The test command that CI runs is `bash .ci/run`. It runs the model tests,
