@@ -92,8 +92,29 @@ own-checks: final
 	$(MAKE) --no-print-directory reset-x || failed=1; \
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check || failed=1; \
+	$(MAKE) --no-print-directory orientation-check || failed=1; \
 	echo "own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
+
+# The block's abstract placed at N and FN on a chip's track grid (integration notes, Placing the block)
+ORIENT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ORIENT_ENV = ORIENT_TECH_LEF=$(ORIENT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  ORIENT_SITE_LEF=$(ORIENT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  ORIENT_LIB=$(VIEWS_DIR)/$(TOP)_ss.lib ORIENT_TRACKS=$(ORIENT_PLATFORM)/openRoad/make_tracks.tcl
+ORIENT_RUN = openroad -no_init -no_splash -threads 1 -exit scripts/check_orientation.tcl 2>&1 | grep -v '^\[INFO'
+.PHONY: orientation-check orientation-check-bad
+orientation-check: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
+	@$(ORIENT_ENV) ORIENT_LEF=$(VIEWS_LEF) ORIENT_WORK=build/checks/orientation $(ORIENT_RUN); exit $${PIPESTATUS[0]}
+
+# Each part of the check seen to fail: an FN origin that suits N, and an ingest pin moved to the east edge
+orientation-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
+	@mkdir -p build/checks/orientation_bad
+	@if $(ORIENT_ENV) ORIENT_LEF=$(VIEWS_LEF) ORIENT_WORK=build/checks/orientation_bad ORIENT_BAD=1 $(ORIENT_RUN); \
+	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "orientation-check-bad: the FN origin that suits N passed"; exit 1; fi
+	@python3 scripts/move_lef_pin.py $(VIEWS_LEF) 's_axis_tvalid' build/checks/orientation_bad/moved.lef
+	@if $(ORIENT_ENV) ORIENT_LEF=build/checks/orientation_bad/moved.lef ORIENT_WORK=build/checks/orientation_bad $(ORIENT_RUN); \
+	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "orientation-check-bad: the moved pin passed"; exit 1; fi
+	@echo "orientation-check-bad: both bad inputs failed, as they should"
 
 # Hold buffers of the routed design by the kind of path they serve, at FF
 .PHONY: hold-classes

@@ -256,8 +256,18 @@ an origin that suits ``N``, which is why its origin differs (OpenROAD's
 checked by sign-off do not depend on the orientation, because a mirrored
 layout has the same wires. The orientations ``S`` and ``FS`` would put the
 AXI4-Lite, clock, reset and scan pins on the south edge, away from the chip's
-control side, and were not considered. Sign-off ran on ``N`` alone, so a
-``FN`` copy has no run of its own.
+control side, and were not considered.
+
+Sign-off ran on ``N`` alone, so a ``FN`` copy has no layout run of its own.
+``make orientation-check`` places two copies of the LEF view on a chip's
+track grid with ``place_macro``, one at ``N`` and one at ``FN``, and checks
+each copy's origin against the table above, every signal pin's centre
+against the tracks of its layer, and the edge that each group of pins faces.
+``place_macro`` put the ``FN`` copy at x = 350.028 um for 350 um asked, which
+the table allows, and all 1,908 signal pins of each copy lie on the tracks.
+``make orientation-check-bad`` shows the check failing on a ``FN`` origin that
+suits ``N`` (141 pins off the tracks) and on a LEF with one ingest pin moved
+to the east edge.
 
 Power
 -----
@@ -531,3 +541,6 @@ What the views leave out
   corner uses the same parasitics as SS. It equals the parasitics that
   sign-off extracted, and the models were written from it.
 - Nothing is routed over the block below M8.
+- The GDS holds no metal fill, and the block's metal density was not
+  checked: the design-rule deck that sign-off runs for the kit has no density
+  rule. The chip's fill covers the block's area with the rest of the die.

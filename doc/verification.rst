@@ -393,6 +393,11 @@ that the command does not judge:
      - ``make scan-shift``
    * - No control output unknown after reset
      - ``make reset-x``
+   * - The block placed at ``N`` or ``FN`` keeps its pins on a chip's tracks and
+       its ingest pins on the receive side (integration notes, Placing the
+       block)
+     - ``make orientation-check``
 
 Each was seen to fail on a bad input, as the run records and the sections above
-describe.
+describe; the orientation check fails on the two bad inputs of
+``make orientation-check-bad`` (run record ``release-1.0``).

@@ -63,7 +63,8 @@ What stays open or weak:
   skew.
 - Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
   616 in `signoff-7`), drawn anew for each run; a rule broken only in a
-  window that was not drawn would not show. No metal fill is inserted.
+  window that was not drawn would not show. No metal fill is inserted, and
+  the kit's design-rule deck has no density rule.
 - The SRAM macros have a typical timing view alone, so every figure on their
   paths, the power and the IR drop are estimates (integration notes, section
   Estimates).
@@ -74,8 +75,10 @@ What stays open or weak:
   two mutant assertions, which need probes inside the block and run only in
   the bench's own builds. Two mutants survive sign-off's check for that
   reason (verification page).
-- A mirrored (`FN`) copy of the block is allowed by the integration notes but
-  has no run of its own.
+- A mirrored (`FN`) copy of the block is allowed by the integration notes.
+  It has no layout run of its own; `make orientation-check` places the LEF
+  view at `N` and `FN` on a chip's tracks and finds every signal pin on a
+  track and on its edge.
 
 ## Building
 
@@ -97,6 +100,7 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make final` | Routed DEF and GDS in `build/pnr/final/` |
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, scan netlist and chains, SPEF, SDC |
 | `make floorplan-check`, `make vt-share` | The placed design against the floorplan, scan and SLVT targets |
+| `make orientation-check`, `make orientation-check-bad` | The LEF view placed at `N` and `FN` on a chip's track grid: origins, pins on tracks and on their edges, and the check on two bad inputs |
 | `make hold-classes` | The routed design's hold buffers by the kind of path they serve |
 | `make views-check`, `make views-check-bad` | Every hand-off view against what it was written from, and each check on a bad copy |
 | `make run-images` | The pictures in `runs/images` from the routed layout |
