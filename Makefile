@@ -116,6 +116,19 @@ orientation-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
 	  [ $${PIPESTATUS[0]} -eq 0 ]; then echo "orientation-check-bad: the moved pin passed"; exit 1; fi
 	@echo "orientation-check-bad: both bad inputs failed, as they should"
 
+# Sign-off's DRC on further windows: one run of the drc check for each seed, each in its own folder,
+# then the windows that the whole run and these runs drew, counted together
+DRC_SEEDS ?= 2 3 4 5 6
+.PHONY: drc-seeds
+drc-seeds: final
+	@for seed in $(DRC_SEEDS); do \
+	  out=build/signoff/drc_seed$$seed; \
+	  signoff run $(SIGNOFF_CONFIG) -j 8 --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
+	  grep -q '^PASS  drc' $$out.log || { echo "drc-seeds: seed $$seed did not pass, log in $$out.log"; exit 1; }; \
+	  echo "drc-seeds: seed $$seed passed: $$(grep 'windows;' $$out.log | sed 's/^ *note: //')"; \
+	done
+	python3 scripts/drc_windows.py build/signoff/$(TOP) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+
 # Hold buffers of the routed design by the kind of path they serve, at FF
 .PHONY: hold-classes
 hold-classes: $(FINAL_DEF)
