@@ -199,3 +199,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,701
      - `signoff-7.rst <signoff-7.rst>`_
+   * - ``release-1.0``
+     - ``e528fc5`` (tag ``v1.0``)
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout: SIGNOFF PASS with nothing open, own checks pass; DRC on five further seeds
+     - +70.0
+     - 0
+     - +9.34
+     - 0
+     - 0
+     - 29,701
+     - `release-1.0.rst <release-1.0.rst>`_

@@ -15,45 +15,49 @@ integration notes for the chip team.
 
 ## Status
 
-The design is routed at full size and signed off. `make signoff` from a clean
-checkout of commit `b1d7a98` rebuilt the layout of run `route-3`, wrote and
-checked the hand-off views, and `signoff run` gave SIGNOFF PASS with every one
-of the project's own checks passing (run `signoff-7`, which recorded
-`runs/signoff.csv`). The figures below come from that run unless the last
-column names another, and every run is listed in
+Release 1.0 is signed off. It is commit `e528fc5`, tagged `v1.0`. From a clean
+checkout of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt the
+layout of run `route-3`, wrote and checked the hand-off views, and
+`signoff run --release` gave SIGNOFF PASS with nothing open, with every one of
+the project's own checks passing (run `release-1.0`). Its figures equal those
+that run `signoff-7` (commit `b1d7a98`, the same layout) recorded in
+`runs/signoff.csv`. The figures below come from run `release-1.0` unless the
+last column names another, and every run is listed in
 [runs/README.rst](runs/README.rst). The hand-off and what the chip team must
 know are in the integration notes (`doc/integration.rst`), and the views'
 checks in run `views-1`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps, worst of both modes and all corners | `signoff-7` |
-| Hold at SS and FF | met | +9.34 ps, worst of both modes and all corners | `signoff-7` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `signoff-7` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | `signoff-7` |
-| Data latency | at most 5 cycles | 3 | `signoff-7` |
-| Parity latency | at most 7 cycles | 5 | `signoff-7` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS (estimate: SRAM power from a typical view) | `signoff-7` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um, 1.30 to 1 | `signoff-7` |
-| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | `signoff-7` |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps, worst of both modes and all corners | `release-1.0` |
+| Hold at SS and FF | met | +9.34 ps, worst of both modes and all corners | `release-1.0` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `release-1.0` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | `release-1.0` |
+| Data latency | at most 5 cycles | 3 | `release-1.0` |
+| Parity latency | at most 7 cycles | 5 | `release-1.0` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS (estimate: SRAM power from a typical view) | `release-1.0` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um, 1.30 to 1 | `release-1.0` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | `release-1.0` |
 | Placed instances | no target | 40,980 cells after routing (clock tree and 1,119 hold buffers included), 7,359 taps, 9 macros, 118,007 fill and decap cells | `route-3` |
 | Utilization at start | 52% | 51.5% after placement | `route-3` |
 | Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-3` |
 | SRAM inputs without hold buffers (R11) | every input | every input | `route-3` |
-| SLVT share | at most 32% | 0% | `signoff-7` |
-| Layers | M1 to M7, grid ending on M7 | as specified | `signoff-7` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | `signoff-7` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record not applicable in a recording run) | `signoff-7` |
+| SLVT share | at most 32% | 0% | `release-1.0` |
+| Layers | M1 to M7, grid ending on M7 | as specified | `release-1.0` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | `release-1.0` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, nothing open | `release-1.0` |
 
 ### Closed, open and weak
 
-Closed since the last landing: the completed targets (the die-area goal and
-the east-port budget of `m_credit_enable`), the hand-off views held against
-their sources (run `views-1`), the integration notes on placement, IR-drop
-share, hold margin and estimates, the ready edges after each reset, the
-AXI4-Lite write ordering, the same-cycle collisions and resets from random
-and unknown start states (verification page), and the scan order that halved
-the hold buffers (run `route-3`).
+Closed for release 1.0: the completed targets (the die-area goal and the
+east-port budget of `m_credit_enable`), the hand-off views held against
+their sources (run `views-1`, and again in every `make signoff`), the
+integration notes on placement, IR-drop share, hold margin, estimates and
+metal fill, the check of the `N` and `FN` placements, the ready edges after
+each reset, the AXI4-Lite write ordering, the same-cycle collisions and
+resets from random and unknown start states (verification page), the scan
+order that halved the hold buffers (run `route-3`), and the release run
+(`release-1.0`).
 
 What stays open or weak:
 
@@ -62,9 +66,11 @@ What stays open or weak:
   +9.34 ps at FF, on a path between the domains that carries the 50 ps of pin
   skew.
 - Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
-  616 in `signoff-7`), drawn anew for each run; a rule broken only in a
-  window that was not drawn would not show. No metal fill is inserted, and
-  the kit's design-rule deck has no density rule.
+  616), the same windows in every run unless `--seed` draws others; a rule
+  broken only in a window that no run drew would not show. With five further
+  draws (`make drc-seeds`), six runs took 304 of the 616 windows together,
+  and all passed (run `release-1.0`). No metal fill is inserted, and the
+  kit's design-rule deck has no density rule.
 - The SRAM macros have a typical timing view alone, so every figure on their
   paths, the power and the IR drop are estimates (integration notes, section
   Estimates).
@@ -101,6 +107,7 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make views` | Hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, scan netlist and chains, SPEF, SDC |
 | `make floorplan-check`, `make vt-share` | The placed design against the floorplan, scan and SLVT targets |
 | `make orientation-check`, `make orientation-check-bad` | The LEF view placed at `N` and `FN` on a chip's track grid: origins, pins on tracks and on their edges, and the check on two bad inputs |
+| `make drc-seeds` | Sign-off's DRC check on the windows of further seeds (`DRC_SEEDS`), and the windows of all runs counted |
 | `make hold-classes` | The routed design's hold buffers by the kind of path they serve |
 | `make views-check`, `make views-check-bad` | Every hand-off view against what it was written from, and each check on a bad copy |
 | `make run-images` | The pictures in `runs/images` from the routed layout |
