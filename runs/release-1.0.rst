@@ -181,9 +181,10 @@ Not checked, and why
   blocks break too, and they were not read one by one; by rule they are
   V4.M5.AUX.2 15,246, V2.M3.AUX.2 7,077, V5.M6.AUX.2 7,028, M1.S.2 5,294,
   LIG.S.4-5 5,001, V6.M7.AUX.2 1,209, M4.S.5 1,070, M5.S.5 175, V0.S.1 122,
-  LIG.LISD.S.7 20, M4.S.3 14, M4.S.4 12 and GATE.S.1 11. No metal fill is inserted, and metal density was not checked:
-  the deck that sign-off runs for the kit has no density rule (integration
-  notes, section What the views leave out).
+  LIG.LISD.S.7 20, M4.S.3 14, M4.S.4 12 and GATE.S.1 11.
+- Metal fill and density: no metal fill is inserted, and metal density was
+  not checked, since the deck that sign-off runs for the kit has no density
+  rule (integration notes, section What the views leave out).
 - LVS: the kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted. The SRAMs are black boxes with no
   layout.
@@ -205,10 +206,12 @@ DRC on further windows
 ----------------------
 
 Sign-off's ``drc`` check was run again on the release layout with
-``--seed`` 2 to 6, each in a folder of its own: seeds 2 to 4 by the commands
-that ``make drc-seeds`` now holds (with 12 cores), and seeds 5 and 6 by
-``make drc-seeds DRC_SEEDS="5 6"`` in the clone of the release run. Every
-draw passed:
+``--seed`` 2 to 6, each in a folder of its own. Seeds 2 to 4 ran with the
+commands that ``make drc-seeds`` now holds (with 12 cores) on the build of the
+run of ``24044b5``, whose DEF is the same file and whose GDS compares equal
+(``strmcmp``), and seeds 5 and 6 ran as
+``make drc-seeds DRC_SEEDS="5 6"``, with the Makefile of commit ``85d8aba``,
+in the clone of the release run. Every draw passed:
 
 .. list-table::
    :header-rows: 1
