@@ -209,3 +209,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,701
      - `release-1.0.rst <release-1.0.rst>`_
+   * - ``signoff-8``
+     - ``ee2c3ce``
+     - ``make signoff`` from a clean checkout, figures recorded (unchanged): SIGNOFF PASS, own checks pass
+     - +70.0
+     - 0
+     - +9.34
+     - 0
+     - 0
+     - 29,701
+     - `signoff-8.rst <signoff-8.rst>`_

@@ -20,8 +20,9 @@ checkout of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt the
 layout of run `route-3`, wrote and checked the hand-off views, and
 `signoff run --release` gave SIGNOFF PASS with nothing open, with every one of
 the project's own checks passing (run `release-1.0`). Its figures equal those
-that run `signoff-7` (commit `b1d7a98`, the same layout) recorded in
-`runs/signoff.csv`. The figures below come from run `release-1.0` unless the
+in `runs/signoff.csv`, which `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of `ee2c3ce` (release 1.0 with its record) wrote again unchanged (run
+`signoff-8`). The figures below come from run `release-1.0` unless the
 last column names another, and every run is listed in
 [runs/README.rst](runs/README.rst). The hand-off and what the chip team must
 know are in the integration notes (`doc/integration.rst`), and the views'
