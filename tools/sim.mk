@@ -5,9 +5,9 @@ SHELL := /bin/bash
 POPPY ?= poppy
 POPPY_THREADS ?= 3
 SIM_DIR := build/tb/poppy
-SIM_RUNS ?= workload latency geometry errors backpressure tables seals resets recovery framing \
-	$(if $(wildcard tests/cases/model_case.txt),model_case) axi_order collisions
-SIM_N2_RUNS ?= r2 r4 recovery framing
+# The runs of the Verilator bench (tb/bench.mk), so that a bench that adds a run gets it in both simulators
+SIM_RUNS ?= $(BENCH_RUNS)
+SIM_N2_RUNS ?= $(BENCH_N2_RUNS)
 SIM_SEEDS ?= 1 2 3
 SIM_PERIOD_NS ?= 1
 SIM_SOURCES = $(sort $(wildcard rtl/*.sv)) tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv \
