@@ -7,6 +7,15 @@ NUM_ENGINES ?= 4
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SIM_MODELS := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 
+# Release 1.1 sources: the patches in eco/ applied to a copy, and its synthesized netlist
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := Makefile design.json rtl tb model tests tools constraints scripts
+ECO_STAMP := build/eco/src.patched
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv)))
+ECO_SYNTH_DIR := build/eco/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
 .PHONY: all help
 all: synth
 
@@ -143,3 +152,51 @@ run-images: pnr-images pnr-routed-image
 	magick build/pnr/images/grt_placement.png -resize 560x -colors 256 runs/images/placement.png
 	magick build/pnr/images/grt_congestion_M6.png -resize 560x -colors 256 runs/images/grt_congestion_m6.png
 	cp build/pnr/images/routed.png build/pnr/images/routed_crop.png runs/images/
+
+# Release 1.1: the patches in eco/ applied to a copy of the sources
+# The copy builds and tests itself with this Makefile, in its own build folder, while rtl/, tb/ and model/ stay
+# those of release 1.0. Files whose content is unchanged keep their dates, so that a new bench patch does not
+# make the ECO's synthesis and layout run again.
+.PHONY: eco-src eco-model-test eco-lint eco-synth eco-bench eco-sim eco-reset-random eco-reset-x
+
+eco-src: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCHES) $(shell find $(filter-out Makefile design.json,$(ECO_COPIED)) -type f) Makefile design.json
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC).new --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude /build $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	touch $@
+
+$(ECO_RTL): $(ECO_STAMP) ;
+
+eco-model-test: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) model-test
+
+eco-lint: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) lint
+
+# Synthesize the patched RTL, in a make of its own that sets ECO_SYNTHESIS
+eco-synth: $(ECO_NETLIST)
+
+ifndef ECO_SYNTHESIS
+$(ECO_NETLIST): $(ECO_RTL)
+	$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+eco-bench: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench bench-n2
+
+eco-sim: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) sim sim-n2
+
+eco-reset-random: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) bench-reset-random sim-reset-random
+
+eco-reset-x: $(ECO_STAMP)
+	$(MAKE) --no-print-directory -C $(ECO_SRC) reset-x

@@ -434,12 +434,12 @@ access to an unmapped address and every refusal below end with SLVERR
      - ``[5:0]`` bases held by the free list, 0 to 32
    * - 0x018
      - ``HDR_ERRORS``
-     - RO
+     - RO in 1.0, RC from 1.1
      - 0
      - ``[15:0]`` malformed headers, saturating
    * - 0x01C
      - ``TLAST_ERRORS``
-     - RO
+     - RO in 1.0, RC from 1.1
      - 0
      - ``[15:0]`` writes with a misplaced ``s_axis_tlast``, saturating
    * - 0x020
@@ -478,6 +478,30 @@ takes the new k and m.
 Software writes the table that is not selected and then switches
 ``TABLE_SELECT``.
 
+Clearing the error counters
+---------------------------
+
+In release 1.0, ``HDR_ERRORS`` and ``TLAST_ERRORS`` are read-only, so a write
+to either ends with SLVERR, and only a core reset clears them. From release
+1.1, a write to either register with ``s_axil_wstrb`` = 4'b1111 sets that
+counter to 0 and ends with OKAY (RC in the table above). The write data is
+ignored. A write with other strobes ends with SLVERR and changes nothing, as
+for every register. Reads are the same in both releases.
+
+Call H the rising edge of ``cfg_clk`` at which the write's handshake completes,
+the edge at which ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid`` and
+``s_axil_wready`` are all 1. H is also an edge of ``core_clk``. The clear takes
+effect at ``core_clk`` edge H + 1. Once ``s_axil_bvalid`` of the write is
+presented, the counter holds what it counted from edge H + 1 on.
+
+Both counters count an error at the ``core_clk`` edge after the edge that
+accepts its beat. A header beat that ``HDR_ERRORS`` counts, or the data beat
+that ``TLAST_ERRORS`` counts (the beat with an early ``s_axis_tlast``, or the
+16·n-th data beat without one), accepted at edge E is counted at edge E + 1.
+A count at edge H + 1 or later is kept, so an error counted at the clear's own
+edge makes the counter read 1, even when the counter was saturated. A count at
+edge H or earlier is cleared with the rest. No error is lost or counted twice.
+
 When requests meet
 ------------------
 
@@ -505,6 +529,16 @@ When requests meet
      - The credit is ignored.
    * - A read and a write pending together
      - The write is served first.
+   * - An ``HDR_ERRORS`` clear and a header error counted at the same edge
+       H + 1, whose header beat was accepted at the write's handshake edge H
+       (release 1.1)
+     - The clear takes effect first and the error is counted after it, so
+       ``HDR_ERRORS`` reads 1.
+   * - A ``TLAST_ERRORS`` clear and a ``tlast`` error counted at the same edge
+       H + 1, whose data beat was accepted at the write's handshake edge H
+       (release 1.1)
+     - The clear takes effect first and the error is counted after it, so
+       ``TLAST_ERRORS`` reads 1.
 
 Resets
 ------
