@@ -110,9 +110,11 @@ pnr-images: $(PNR_RESULTS)/5_1_grt.def
 	  > $(PNR_DIR)/logs/images.log 2>&1 || { tail -20 $(PNR_DIR)/logs/images.log; exit 1; }
 	cat $(PNR_DIR)/images/grt_congestion.rpt
 
-# Floorplan and scan targets on the placed design
-floorplan-check: $(PNR_RESULTS)/3_place.def
+# Floorplan and scan targets on the placed design, or on another layout given by FLOORPLAN_DEF
+FLOORPLAN_DEF ?= $(PNR_RESULTS)/3_place.def
+FLOORPLAN_CHAINS ?= $(PNR_RESULTS)/scan_chains_place.txt
+floorplan-check: $(FLOORPLAN_DEF)
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< \
-	  CHECK_CHAINS=$(PNR_RESULTS)/scan_chains_place.txt CHECK_CONFIG=flow/config.mk \
+	  CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_CONFIG=flow/config.mk \
 	  CHECK_LIMITS=signoff/ardmore_ecs.limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
