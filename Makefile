@@ -46,10 +46,14 @@ lint:
 # Continuous integration steps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := build/ci
-.PHONY: ci ci-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
+.PHONY: ci ci-signoff-function ci-eco-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+
+# Release 1.1: the patched copy under the ECO's own configuration
+ci-eco-signoff-function: $(ECO_STAMP)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/eco_function
 
 # Check the placed design: every mode's constraints on its netlist, then macros, placement and supplies
 PLACED_DEF := build/pnr/results/3_place.def
@@ -83,16 +87,19 @@ VT_DEF ?= $(PLACED_DEF)
 vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
 
-# Full build to GDS, the hand-off views, sign-off and the project's own checks
-# SIGNOFF_ARGS passes --record or --release to the sign-off run.
+# Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0 and then for
+# the ECO of release 1.1 on its layout
+# SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
 .PHONY: signoff own-checks
-signoff: final views
+signoff: final views eco eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -200,3 +207,30 @@ eco-reset-random: $(ECO_STAMP)
 
 eco-reset-x: $(ECO_STAMP)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) reset-x
+
+# Release 1.1 layout: hand-off views and the project's own checks on the ECO's database
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_CHECK_DIR := build/eco/checks
+ECO_VIEWS_DIR := build/eco/views
+ECO_FINAL_DEF := build/eco/pnr/final/6_final.def
+ECO_FINAL_NETLIST := build/eco/pnr/results/6_final.v
+ECO_FINAL_CHAINS := build/eco/pnr/results/scan_chains.txt
+ECO_VIEWS_ARGS = VIEWS_ODB=build/eco/pnr/results/6_final.odb VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_CHAINS=$(ECO_FINAL_CHAINS) \
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_SYNTHESIS=1
+.PHONY: eco-views eco-own-checks
+
+eco-views: eco
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_ARGS)
+
+eco-own-checks: eco
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_FINAL_CHAINS) \
+	  CHECK_DIR=$(ECO_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory reset-x RESET_RTL="$(ECO_RTL)" RESET_SYNTH_NETLIST=$(ECO_NETLIST) \
+	  CHECK_DIR=$(ECO_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(ECO_FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(ECO_FINAL_DEF) FLOORPLAN_CHAINS=$(ECO_FINAL_CHAINS) \
+	  || failed=1; \
+	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(ECO_VIEWS_DIR) || failed=1; \
+	echo "release 1.1 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
