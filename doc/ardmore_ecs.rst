@@ -300,7 +300,10 @@ global routing derates M6 by 15% and the other layers by 25% (run
 ``route-2``). Vias between M6 and M7 are placed at a cut pitch of 0.34
 by 0.08 um, because the default array breaks the V6 spacing rule. Static IR
 drop must stay within 2% of each rail, with 4.5 mW for each 256x256 macro and
-1.2 mW for the seal-queue macro.
+1.2 mW for the seal-queue macro, and each figure is the macro's whole power
+at full load. Sign-off adds these figures to the power of the macros' Liberty
+view, so it computes the drop at a higher power than this (Ardmore-ECS
+integration, section Power).
 
 Cells and threshold voltages
 ----------------------------

@@ -322,8 +322,73 @@ The block's figures come from sign-off's static analysis at 81.1 mW (run
 ``signoff-6``), with every M7 strap held at the supply along its whole length.
 They hold where your M8 straps cross every M7 strap of the block with vias at
 each crossing. Fewer straps or crossings add drop inside the block, which you
-must then count in your share. 62.9 mW of the power comes from the SRAM
-macros' typical view, so the drop is an estimate.
+must then count in your share. This power counts the SRAM macros twice, as
+the next table shows, so the drop overstates the macros' share and is
+conservative. It is still an estimate, because the macros' power is not
+characterized (section Estimates).
+
+Sign-off computes the block's power at TT on the routed layout, with the
+parasitics that it extracts and the activity of the bench's sustained workload
+at 1.0 ns on ``core_clk`` and 2.0 ns on ``cfg_clk`` (run ``power-1``). The
+activity comes from a simulation without cell delays, so glitch power is left
+out. Sign-off takes each macro's power from its typical Liberty view and then
+adds the specification's analysis figure for that macro. The specification
+gives those figures as each macro's whole power at full load, so the Liberty
+share is counted on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT
+   * - Standard cells, with the clock tree and the flops
+     - 18.2 mW
+   * - SRAM macros from their typical view, 2.82 to 2.90 mW each, almost all
+       of it the internal energy of the clock pin
+     - 25.7 mW
+   * - SRAM macros at the specification's figures, 8 times 4.5 mW and 1.2 mW
+     - 37.2 mW
+   * - Sign-off's total, at which the IR drop was computed
+     - 81.1 mW
+   * - The block with its macros at the specification's figures, without the
+       Liberty share
+     - 55.4 mW
+
+Budget 55.4 mW at TT for each instance of the block. The Liberty models carry
+timing alone, and no view of the block carries its power, so your power
+analysis must take the block's figure for each corner from the table below.
+The standard cells' power at SS and FF was computed by OpenROAD on the same
+activity, with each corner's Liberty, the layout flow's parasitics and the
+port loads of the functional constraints (run ``power-1``). Sign-off did not
+compute it, and the kit's one set of extraction rules serves every corner, so
+these two figures are estimates. The same session reads 18.5 mW at TT, 0.3 mW
+above sign-off, because the layout flow's extraction differs slightly from
+sign-off's own. The SS and FF figures may be high by about as much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Block
+   * - SS, 0.63 V, 100 C
+     - 14.8 mW, estimate
+     - 37.2 mW
+     - 52.0 mW
+   * - TT, 0.7 V, 25 C
+     - 18.2 mW
+     - 37.2 mW
+     - 55.4 mW
+   * - FF, 0.77 V, 0 C
+     - 23.7 mW, estimate
+     - 37.2 mW
+     - 60.9 mW
+
+The macros' share is the specification's figure at every corner, because the
+macros have a typical view alone, so every figure in the Block column is an
+estimate. These figures belong to release 1.0. Those of release 1.1 are added
+with its own run record.
 
 Clocks
 ------
@@ -409,7 +474,9 @@ Estimates
 ---------
 
 The SRAM macros have a typical timing view alone, which sign-off uses at every
-corner with a 10% derate. These figures rest on it and are estimates:
+corner with a 10% derate, and their power at full load is known only as the
+specification's analysis figure. These figures rest on them and are
+estimates:
 
 - the setup and hold of every path into or out of an SRAM, among them the SRAM
   inputs that meet hold without buffers (design review, R11) and the read
@@ -417,7 +484,10 @@ corner with a 10% derate. These figures rest on it and are estimates:
 - the 60 ps by which the SRAM clock pins lead their registers, and the
   ``min_clock_tree_path`` of ``core_clk`` in the models, which is that of the
   SRAM clock pins,
-- the power of 81.1 mW, of which 62.9 mW is the macros', and the IR drop above.
+- the IR drop above, computed at 81.1 mW with the macros counted twice
+  (section Power),
+- the block's power at every corner (section Power), whose macro share is the
+  specification's figure.
 
 The worst setup path (+70.0 ps at SS, from the sequencer into the seal queue's
 occupancy counter) and the worst hold path touch no SRAM.
@@ -531,8 +601,10 @@ What the views leave out
 - The SRAM macros have a typical timing view alone, which the block uses at
   both corners with a 10% derate. Figures on paths through the macros are
   estimates.
-- The models carry timing alone, with no power. Their ``area`` is that of the
-  block's cells and macros, not of its outline, which the LEF gives.
+- The models carry timing alone, with no power, and no other view carries
+  the block's power. Section Power gives the figure to use at each corner.
+  The models' ``area`` is that of the block's cells and macros, not of its
+  outline, which the LEF gives.
 - The abstract carries no antenna figures. The kit's technology LEF has no
   antenna rules either.
 - The netlist leaves out taps, fillers and decaps, and has no supply pins, so
