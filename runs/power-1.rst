@@ -2,8 +2,9 @@ power-1: what the block's power figure is made of
 =================================================
 
 Sign-off's power figure of release 1.0, 81.1 mW, counts every SRAM macro
-twice. The check was run again on the release layout (commit ``e528fc5``,
-rebuilt from ``3528a4e``, final DEF ``e4775504...``) with
+twice. The check was run again on the release layout, rebuilt from release
+1.0's unchanged sources with the same final DEF as ``release-1.0``
+(``e4775504...``), with
 ``signoff run signoff/ardmore_ecs.toml --only power --out
 build/signoff/power_1_0``, and its report of each instance was added up by
 kind. It passed in 367 s with the figures of ``release-1.0``::
