@@ -106,9 +106,11 @@ set nets_before [snapshot_nets]
 source $::env(ECO_CONES)
 note "cones: [llength $eco_cells] cells for [llength $eco_registers] registers"
 
-# Make the cones' own nets and find the nets of the registers and ports that feed them
+# Make the cones' own nets, and tap each net of release 1.0 that feeds them through a buffer of its own
+# The patched netlist hangs cells of any size on the nets it shares with release 1.0, among them nets on
+# that release's worst path, so each shared net gets one small buffer input and the new cells hang on its output.
 proc cone_net {reference} {
-  global block cone_nets
+  global block db cone_nets new_cells
   if {[dict exists $cone_nets $reference]} {
     return [dict get $cone_nets $reference]
   }
@@ -119,6 +121,8 @@ proc cone_net {reference} {
       if {$net eq "NULL"} {
         error "eco: net $name exists already"
       }
+      dict set cone_nets $reference $net
+      return $net
     }
     pin {
       set iterm [[find_instance $name] findITerm $pin]
@@ -132,13 +136,19 @@ proc cone_net {reference} {
       set net [[$block findBTerm $name] getNet]
     }
   }
-  dict set cone_nets $reference $net
-  return $net
+  set index [dict size $cone_nets]
+  set tap [odb::dbInst_create $block [$db findMaster $::env(ECO_TAP_BUFFER)] eco_tap_$index]
+  set tapped [odb::dbNet_create $block eco_tap_net_$index]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tapped
+  lappend new_cells $tap
+  dict set cone_nets $reference $tapped
+  return $tapped
 }
 set cone_nets [dict create]
+set new_cells {}
 
 # Place the cones' cells in the netlist
-set new_cells {}
 foreach cell $eco_cells {
   lassign $cell name master_name source connections
   set master [$db findMaster $master_name]

@@ -83,11 +83,13 @@ except = [
 ]
 reason = "the old cones of HDR_ERRORS, TLAST_ERRORS and the response's error bit drive nothing once the new cones are in, so the ECO removes them"
 
-# Size of the ECO, from the patch: 33 changed registers, whose cones hold 295 cells in the patched netlist, 105
-# gates of release 1.0 left without a load, and 460 nets whose pins change (run eco-1)
+# Size of the ECO, from the patch (run eco-1): the 33 changed registers' cones hold 295 cells in the patched
+# netlist and read 115 nets of release 1.0, each through one new buffer; 105 gates of release 1.0 are left
+# without a load; 571 nets change their pins. The margins leave 10% for repair buffers on the new logic and
+# 40% for neighbouring nets that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 325
+max = 450
 
 [[goal]]
 figure = "cells_removed"
@@ -99,4 +101,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 690
+max = 800
