@@ -5,6 +5,7 @@ ECO_RESULTS := $(ECO_PNR_DIR)/results
 ECO_FINAL := $(ECO_PNR_DIR)/final
 ECO_CONES := $(ECO_PNR_DIR)/eco_cones.tcl
 ECO_HOLD_MARGIN_PS ?= 20
+ECO_TAP_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_ROUTE_ARGS ?=
 
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -40,6 +41,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.odb $(ECO_CONES) eco/eco_lay
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	ECO_START=$(PNR_RESULTS)/6_final.odb ECO_CONES=$(abspath $(ECO_CONES)) \
 	  ECO_CHAIN_TCL=$(CURDIR)/eco/write_chains.tcl ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) \
 	  ECO_ROUTE_ARGS='$(ECO_ROUTE_ARGS)' \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null
 	@grep '^eco:' $(ECO_PNR_DIR)/logs/6_0_eco.log
