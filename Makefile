@@ -232,5 +232,34 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(ECO_FINAL_DEF) FLOORPLAN_CHAINS=$(ECO_FINAL_CHAINS) \
 	  || failed=1; \
 	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(ECO_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory release-compare || failed=1; \
 	echo "release 1.1 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
+
+# Views of release 1.1 against those of release 1.0: the abstract's outline and pins must stay, and no port
+# outside AXI4-Lite may move by more than 3 ps (integration notes, section Changes in release 1.1)
+RELEASE_COMPARE = python3 scripts/compare_releases.py --allowed 's_axil_*' --limit-ps 3.0
+RELEASE_BAD := build/checks/release_bad
+.PHONY: release-compare release-compare-bad
+release-compare:
+	$(RELEASE_COMPARE) --old $(VIEWS_DIR) --new $(ECO_VIEWS_DIR)
+
+# Each part of the check seen to fail: an ingest pin moved in the abstract, and an ingest arc 5 ps slower
+release-compare-bad:
+	rm -rf $(RELEASE_BAD)
+	mkdir -p $(RELEASE_BAD)/pin $(RELEASE_BAD)/arc
+	cp $(ECO_VIEWS_DIR)/$(TOP)* $(RELEASE_BAD)/pin/
+	cp $(ECO_VIEWS_DIR)/$(TOP)* $(RELEASE_BAD)/arc/
+	python3 scripts/move_lef_pin.py $(ECO_VIEWS_DIR)/$(TOP).lef 's_axis_tvalid' $(RELEASE_BAD)/pin/$(TOP).lef
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index('pin(\"s_axis_tvalid\")'); end = text.index('values(', start) + 8; \
+	  number = re.match(r'-?[0-9.]+', text[end:]).group(0); \
+	  open(sys.argv[1], 'w').write(text[:end] + str(float(number) + 5.0) + text[end + len(number):])" \
+	  $(RELEASE_BAD)/arc/$(TOP)_ss.lib
+	@for case in pin arc; do \
+	  if $(RELEASE_COMPARE) --old $(VIEWS_DIR) --new $(RELEASE_BAD)/$$case > $(RELEASE_BAD)/$$case.log 2>&1; then \
+	    echo "release-compare-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(RELEASE_BAD)/$$case.log; \
+	done
+	@echo "release-compare-bad: both bad inputs failed, as they should"

@@ -1,0 +1,207 @@
+#!/usr/bin/env python3
+"""Differences between the hand-off views of two releases"""
+
+import argparse
+import fnmatch
+import gzip
+import hashlib
+import re
+import sys
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as source:
+        return source.read()
+
+
+def digest(path):
+    with open(path, "rb") as source:
+        return hashlib.md5(source.read()).hexdigest()
+
+
+def lef_shapes(text):
+    """Return (size, {pin: shape lines}, obstruction lines) of a LEF macro"""
+    size = None
+    pins = {}
+    obstructions = []
+    pin = None
+    in_obs = False
+    for line in text.splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = " ".join(words[1:])
+        elif words[0] == "PIN":
+            pin = words[1]
+            pins[pin] = []
+        elif words[0] == "OBS":
+            in_obs = True
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "END" and len(words) == 1 and in_obs:
+            in_obs = False
+        elif pin is not None:
+            pins[pin].append(" ".join(words))
+        elif in_obs:
+            obstructions.append(" ".join(words))
+    return size, pins, obstructions
+
+
+def liberty_arcs(text):
+    """Return {(pin, related pin, timing type, table): [values]} and {pin: capacitance}"""
+    arcs = {}
+    caps = {}
+    text = text.replace("\\\n", " ")
+    stack = []
+    pin = None
+    related = None
+    timing_type = None
+    table = None
+    values = []
+    for line in text.splitlines():
+        stripped = line.strip()
+        opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", stripped)
+        if opened:
+            kind, name = opened.group(1), opened.group(2).strip().strip('"')
+            stack.append(kind)
+            if kind == "pin":
+                pin = name
+            elif kind == "timing":
+                related = None
+                timing_type = "combinational"
+            elif pin is not None and "timing" in stack:
+                table = kind
+                values = []
+            continue
+        if stripped.startswith("}"):
+            kind = stack.pop() if stack else None
+            if kind == "pin":
+                pin = None
+            elif kind == table and table is not None:
+                arcs[(pin, related, timing_type, table)] = values
+                table = None
+            continue
+        attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", stripped)
+        if attribute and pin is not None:
+            key, value = attribute.groups()
+            if key == "related_pin":
+                related = value
+            elif key == "timing_type":
+                timing_type = value
+            elif key == "capacitance" and "timing" not in stack:
+                caps[pin] = float(value)
+        if table is not None and stripped.startswith("values"):
+            values.extend(float(number) for number in re.findall(r"-?\d+(?:\.\d*)?(?:[eE]-?\d+)?", stripped[6:]))
+    return arcs, caps
+
+
+def netlist_cells(text):
+    cells = {}
+    for match in re.finditer(r"^\s+([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(", text, re.M):
+        cells[match.group(2)] = match.group(1)
+    cells.pop("module", None)
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="views folder of the earlier release")
+    parser.add_argument("--new", required=True, help="views folder of the later release")
+    parser.add_argument("--top", default="ardmore_ecs")
+    parser.add_argument("--allowed", nargs="*", default=[], help="ports whose timing may change")
+    parser.add_argument("--tolerance-ps", type=float, default=0.5, help="arc changes listed")
+    parser.add_argument("--limit-ps", type=float, default=3.0, help="largest change allowed on other ports")
+    args = parser.parse_args()
+    top = args.top
+    failures = []
+
+    def view(folder, suffix):
+        return f"{folder}/{top}{suffix}"
+
+    # Identity of the files
+    print("compare_releases: views of", args.old, "against", args.new)
+    for suffix in (".gds", ".lef", "_ss.lib", "_ff.lib", ".v", ".spef", "_scan_chains.txt", "_func.sdc",
+                   "_shift.sdc"):
+        same = digest(view(args.old, suffix)) == digest(view(args.new, suffix))
+        print(f"  {top}{suffix:18s} {'same' if same else 'changed'}")
+
+    # Chains, without the comment lines that name the writer
+    old_chains = [line for line in read_text(view(args.old, "_scan_chains.txt")).splitlines() if not line.startswith("#")]
+    new_chains = [line for line in read_text(view(args.new, "_scan_chains.txt")).splitlines() if not line.startswith("#")]
+    print(f"chains: {'same' if old_chains == new_chains else 'changed'}, {sum(1 for line in new_chains if line.startswith('chain'))} chains")
+
+    # Constraints, apart from the register that port budgets are referred to
+    reference = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+    for mode in ("func", "shift"):
+        old_lines = read_text(view(args.old, f"_{mode}.sdc")).splitlines()
+        new_lines = read_text(view(args.new, f"_{mode}.sdc")).splitlines()
+        old_references = sorted({match for line in old_lines for match in reference.findall(line)})
+        new_references = sorted({match for line in new_lines for match in reference.findall(line)})
+        stripped_old = [reference.sub("-reference_pin REF", line) for line in old_lines if not line.startswith("#")]
+        stripped_new = [reference.sub("-reference_pin REF", line) for line in new_lines if not line.startswith("#")]
+        same = stripped_old == stripped_new
+        print(f"SDC {mode}: {'same' if same else 'changed'} apart from the reference pins; reference pins "
+              f"{old_references} -> {new_references}")
+        if not same:
+            failures.append(f"SDC {mode} changed beyond its reference pins")
+
+    # Outline and pins of the abstract
+    old_size, old_pins, old_obs = lef_shapes(read_text(view(args.old, ".lef")))
+    new_size, new_pins, new_obs = lef_shapes(read_text(view(args.new, ".lef")))
+    if old_size != new_size:
+        failures.append(f"LEF outline changed: {old_size} to {new_size}")
+    moved = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
+    if moved:
+        failures.append(f"LEF pins changed: {len(moved)}, first {moved[:5]}")
+    print(f"LEF: outline {new_size}, {len(new_pins)} pins, {len(moved)} changed; "
+          f"obstructions {'same' if old_obs == new_obs else 'changed'}")
+
+    # Timing arcs of the models
+    for corner in ("ss", "ff"):
+        old_arcs, old_caps = liberty_arcs(read_text(view(args.old, f"_{corner}.lib")))
+        new_arcs, new_caps = liberty_arcs(read_text(view(args.new, f"_{corner}.lib")))
+        if not old_arcs or not new_arcs:
+            failures.append(f"{corner}: no timing arcs read")
+            continue
+        changed = {}
+        for key in set(old_arcs) | set(new_arcs):
+            old_values = old_arcs.get(key)
+            new_values = new_arcs.get(key)
+            if old_values is None or new_values is None or len(old_values) != len(new_values):
+                difference = float("inf")
+            else:
+                difference = max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
+            if difference > args.tolerance_ps:
+                changed[key[0]] = max(changed.get(key[0], 0.0), difference)
+        for pin in set(old_caps) | set(new_caps):
+            if abs(old_caps.get(pin, -1.0) - new_caps.get(pin, -1.0)) > 0.01:
+                changed[pin] = max(changed.get(pin, 0.0), 0.0)
+        outside = sorted(pin for pin in changed if changed[pin] > args.limit_ps
+                         and not any(fnmatch.fnmatchcase(pin, p) for p in args.allowed))
+        print(f"Liberty {corner.upper()}: {len(old_arcs)} tables, {len(changed)} pins with an arc or capacitance "
+              f"changed by more than {args.tolerance_ps} ps or 0.01 fF")
+        for pin in sorted(changed):
+            print(f"  {pin:28s} up to {changed[pin]:.2f} ps")
+        if outside:
+            failures.append(f"{corner}: timing changed by more than {args.limit_ps} ps on ports outside "
+                            f"{args.allowed}: {outside[:8]}")
+
+    # Cells of the netlists
+    old_cells = netlist_cells(read_text(view(args.old, ".v")))
+    new_cells = netlist_cells(read_text(view(args.new, ".v")))
+    added = set(new_cells) - set(old_cells)
+    removed = set(old_cells) - set(new_cells)
+    resized = [name for name in set(old_cells) & set(new_cells) if old_cells[name] != new_cells[name]]
+    print(f"netlist: {len(old_cells)} to {len(new_cells)} cells, {len(added)} added, {len(removed)} removed, "
+          f"{len(resized)} resized")
+
+    for failure in failures:
+        print("FAIL:", failure)
+    print("compare_releases:", "FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
