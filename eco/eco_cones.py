@@ -2,7 +2,6 @@
 """Fan-in cones of the changed registers, taken from the resynthesized netlist"""
 
 import argparse
-import fnmatch
 import gzip
 import re
 import sys
@@ -11,8 +10,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 
 
 def read_lef_pins(paths):
-    """Return {master: {pin: direction}} from LEF files"""
+    """Return {master: {pin: direction}} from LEF files, and the masters of class BLOCK"""
     masters = {}
+    blocks = set()
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         macro = None
@@ -25,6 +25,8 @@ def read_lef_pins(paths):
                 if words[0] == "MACRO":
                     macro = words[1]
                     masters[macro] = {}
+                elif words[0] == "CLASS" and macro and pin is None and words[1] == "BLOCK":
+                    blocks.add(macro)
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                     masters[macro][pin] = "input"
@@ -35,7 +37,7 @@ def read_lef_pins(paths):
                         pin = None
                     elif words[1] == macro:
                         macro = None
-    return masters
+    return masters, blocks
 
 
 def plain(name):
@@ -58,14 +60,17 @@ def read_netlist(path):
         position += 1
         return tokens[position - 1]
 
+    # Nets keep an escaped name's backslash, so that \x[3] stays apart from bit 3 of a bus x
     def net_expression():
         name = take()
+        if re.match(r"\d+'", name):
+            raise SystemExit(f"eco_cones: a constant connection ({name}) is not handled")
         if tokens[position] == "[":
             take()
             index = take()
             take()
-            return f"{plain(name)}[{index}]"
-        return plain(name)
+            return f"{name}[{index}]"
+        return name
 
     while position < len(tokens):
         word = take()
@@ -128,8 +133,13 @@ def read_netlist(path):
     return ports, instances
 
 
-def is_sequential(master, pins):
-    return master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL", "fakeram")) or "CLK" in pins
+def is_sequential(master, pins, blocks):
+    return master in blocks or master.startswith(("DFF", "SDF", "ICG", "DHL", "DLL")) or "CLK" in pins
+
+
+def matches(name, pattern):
+    """Match a name against a pattern in which * is the only wildcard"""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
 
 
 def tcl_word(text):
@@ -145,7 +155,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    masters = read_lef_pins(args.lef)
+    masters, blocks = read_lef_pins(args.lef)
     ports, instances = read_netlist(args.netlist)
     print(f"eco_cones: {len(instances)} instances and {len(ports)} port bits in {args.netlist}")
 
@@ -170,9 +180,9 @@ def main():
     with open(args.registers) as listing:
         patterns = [line.strip() for line in listing if line.strip() and not line.startswith("#")]
     registers = sorted(name for name, (master, pins) in instances.items()
-                       if is_sequential(master, pins) and any(fnmatch.fnmatchcase(name, p) for p in patterns))
+                       if is_sequential(master, pins, blocks) and any(matches(name, p) for p in patterns))
     for pattern in patterns:
-        if not any(fnmatch.fnmatchcase(name, pattern) for name in registers):
+        if not any(matches(name, pattern) for name in registers):
             raise SystemExit(f"eco_cones: no register matches {pattern}")
     print(f"eco_cones: {len(registers)} changed registers")
 
@@ -201,7 +211,7 @@ def main():
             continue
         name, pin = driver[1], driver[2]
         master, pins = instances[name]
-        if is_sequential(master, pins):
+        if is_sequential(master, pins, blocks):
             leaves[net] = ("pin", name, pin)
             continue
         cone[name] = (master, pins)
@@ -228,8 +238,10 @@ def main():
         for index, name in enumerate(sorted(cone)):
             master, pins = cone[name]
             by_master[master] = by_master.get(master, 0) + 1
+            # An output that the cones leave unread, such as the carry of an adder, stays unconnected
             connections = " ".join(
-                f"{{{pin} {{{reference(net)}}}}}" for pin, net in sorted(pins.items()) if net is not None)
+                f"{{{pin} {{{reference(net)}}}}}" for pin, net in sorted(pins.items())
+                if net is not None and (net in net_names or net in leaves))
             out.write(f"  {{{args.prefix}_cell_{index} {master} {tcl_word(name)} {{{connections}}}}}\n")
         out.write("}\n")
         out.write("set eco_registers {\n")

@@ -272,21 +272,26 @@ global_route -start_incremental
 detailed_placement
 
 # Give the new nets the layout's electrical and timing repair, on estimated wires
-# Every net and cell of release 1.0 is dont_touch meanwhile, so that repair buffers and sizes only the new logic.
-set new_nets [dict values $cone_nets]
-set touchable {}
+# Every net and cell of release 1.0 and the tap buffers are dont_touch meanwhile, so that repair buffers and
+# sizes only the new logic, and each shared net keeps its one small load. Cells and nets that the flow marked
+# dont_touch keep the mark afterwards.
+set new_names [dict create]
 foreach inst $new_cells {
-  lappend touchable [plain_name $inst]
-}
-set_dont_touch [get_cells -quiet *]
-set_dont_touch [get_nets -quiet *]
-foreach inst $new_cells {
-  unset_dont_touch [get_cells [plain_name $inst]]
-}
-foreach net $new_nets {
-  if {[string match eco_* [$net getName]]} {
-    unset_dont_touch [get_nets [plain_name $net]]
+  if {![string match eco_tap_* [$inst getName]]} {
+    dict set new_names [$inst getName] 1
   }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[string match eco_* [$net getName]] || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
 }
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -302,8 +307,12 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_timing_summary "after repair, estimated wires"
-unset_dont_touch [get_cells -quiet *]
-unset_dont_touch [get_nets -quiet *]
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
