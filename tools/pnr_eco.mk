@@ -28,14 +28,27 @@ eco: eco-layout $(ECO_FINAL)/6_final.def $(ECO_FINAL)/6_final.gds
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 eco-cones: $(ECO_CONES)
 
+# Settings of the ECO run, rewritten only when they change, so that a new setting runs the ECO again
+ECO_SETTINGS := $(ECO_PNR_DIR)/settings.txt
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@echo "ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_TAP_BUFFER=$(ECO_TAP_BUFFER) ECO_ROUTE_ARGS=$(ECO_ROUTE_ARGS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Cones of the changed registers in the patched RTL's netlist
 $(ECO_CONES): $(ECO_NETLIST) eco/eco_cones.py eco/changed_registers.txt
 	mkdir -p $(ECO_PNR_DIR)
 	python3 eco/eco_cones.py --netlist $(ECO_NETLIST) --lef $(PNR_LEFS) --registers eco/changed_registers.txt \
-	  --out $@ | tee $(ECO_PNR_DIR)/eco_cones.log
+	  --out $@ > $(ECO_PNR_DIR)/eco_cones.log 2>&1 || { cat $(ECO_PNR_DIR)/eco_cones.log; rm -f $@; exit 1; }
+	cat $(ECO_PNR_DIR)/eco_cones.log
 
 # The ECO itself: new cones in, dead gates out, new cells placed and their nets routed on the routed database
-$(ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.odb $(ECO_CONES) eco/eco_layout.tcl eco/write_chains.tcl
+# Release 1.0's final DEF is made with its database, so the DEF stands for both.
+$(ECO_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/6_final.def $(ECO_CONES) $(ECO_SETTINGS) eco/eco_layout.tcl \
+		eco/write_chains.tcl flow/config.mk flow/fastroute.tcl tools/pnr_eco.mk
 	mkdir -p $(ECO_RESULTS) $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
 	cp $(PNR_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(PNR_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
