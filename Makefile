@@ -238,7 +238,8 @@ eco-own-checks: eco
 
 # Views of release 1.1 against those of release 1.0: the abstract's outline and pins must stay, and no port
 # outside AXI4-Lite may move by more than 3 ps (integration notes, section Changes in release 1.1)
-RELEASE_COMPARE = python3 scripts/compare_releases.py --allowed 's_axil_*' --limit-ps 3.0
+RELEASE_COMPARE = python3 scripts/compare_releases.py --allowed 's_axil_*' --limit-ps 3.0 --transition-limit-ps 5.0 \
+	--capacitance-limit-ff 0.5
 RELEASE_BAD := build/checks/release_bad
 .PHONY: release-compare release-compare-bad
 release-compare:

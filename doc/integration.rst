@@ -142,6 +142,52 @@ with one hold requirement 25 ps shorter, a netlist with one input moved to
 another net, a netlist with one XOR made an XNOR, a chain file with two
 neighbouring flops swapped, and a SPEF without the parasitics of one net.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one function to release 1.0: a write clears ``HDR_ERRORS``
+or ``TLAST_ERRORS`` (Ardmore-ECS interface, section Clearing the error
+counters). It was made as an ECO on the routed database of release 1.0, so
+the outline, the pins, the place of every cell of release 1.0, the clock tree
+and the scan chains are those of release 1.0. ``make eco`` rebuilds it from
+release 1.0's database, and ``make eco-views`` writes its views into
+``build/eco/views/`` and checks them as above, against the patched RTL. The
+ECO and its figures are recorded in run ``eco-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - GDS
+     - Changed: 408 cells added and 105 removed in the centre band, and 572
+       nets routed again. No cell of release 1.0 moved.
+   * - LEF
+     - Unchanged, byte for byte.
+   * - Liberty
+     - Delays and constraints on nine AXI4-Lite ports move by up to 2.3 ps.
+       On eight other ports (``scan_en``, ``scan_in[1]``, ``scan_in[2]``,
+       ``scan_out[0]``, ``scan_out[1]``, ``scan_out[15]`` and two bits of
+       ``s_axis_tdata``) they move by up to 2.8 ps, the output transition of
+       ``scan_out[0]`` by up to 3.5 ps, and the capacitance of ``scan_out[0]``
+       and ``scan_out[1]`` by 0.25 and 0.11 fF. These ports' nets are not
+       changed, but new wires run beside them and add coupling.
+   * - Netlist and chains
+     - The netlist has the new cells. The chain file is traced again from the
+       database and lists the same chains and flops in the same order.
+   * - SPEF
+     - Changed with the routing.
+   * - SDC
+     - Unchanged.
+
+To move from release 1.0 to release 1.1, you replace the GDS, the Liberty
+models, the netlist and the SPEF, and run your timing again. Your
+floorplan, the block's placement and your routing to its pins stay as they
+are. ``make release-compare`` holds the two sets of views to these
+statements: the LEF's outline and pins must be equal, and on ports outside
+AXI4-Lite no delay or constraint may move by more than 3 ps, no transition by
+more than 5 ps and no capacitance by more than 0.5 fF.
+
 Pins
 ----
 

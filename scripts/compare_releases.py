@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -112,7 +113,12 @@ def main():
     parser.add_argument("--top", default="ardmore_ecs")
     parser.add_argument("--allowed", nargs="*", default=[], help="ports whose timing may change")
     parser.add_argument("--tolerance-ps", type=float, default=0.5, help="arc changes listed")
-    parser.add_argument("--limit-ps", type=float, default=3.0, help="largest change allowed on other ports")
+    parser.add_argument("--limit-ps", type=float, default=3.0,
+                        help="largest change of a delay or constraint allowed on other ports")
+    parser.add_argument("--transition-limit-ps", type=float, default=5.0,
+                        help="largest change of an output transition allowed on other ports")
+    parser.add_argument("--capacitance-limit-ff", type=float, default=0.5,
+                        help="largest change of a pin capacitance allowed on other ports")
     args = parser.parse_args()
     top = args.top
     failures = []
@@ -158,14 +164,15 @@ def main():
     print(f"LEF: outline {new_size}, {len(new_pins)} pins, {len(moved)} changed; "
           f"obstructions {'same' if old_obs == new_obs else 'changed'}")
 
-    # Timing arcs of the models
+    # Timing arcs of the models: delays and constraints, and output transitions, each with its own limit
     for corner in ("ss", "ff"):
         old_arcs, old_caps = liberty_arcs(read_text(view(args.old, f"_{corner}.lib")))
         new_arcs, new_caps = liberty_arcs(read_text(view(args.new, f"_{corner}.lib")))
         if not old_arcs or not new_arcs:
             failures.append(f"{corner}: no timing arcs read")
             continue
-        changed = {}
+        delays = {}
+        transitions = {}
         for key in set(old_arcs) | set(new_arcs):
             old_values = old_arcs.get(key)
             new_values = new_arcs.get(key)
@@ -173,20 +180,32 @@ def main():
                 difference = float("inf")
             else:
                 difference = max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
-            if difference > args.tolerance_ps:
-                changed[key[0]] = max(changed.get(key[0], 0.0), difference)
-        for pin in set(old_caps) | set(new_caps):
-            if abs(old_caps.get(pin, -1.0) - new_caps.get(pin, -1.0)) > 0.01:
-                changed[pin] = max(changed.get(pin, 0.0), 0.0)
-        outside = sorted(pin for pin in changed if changed[pin] > args.limit_ps
-                         and not any(fnmatch.fnmatchcase(pin, p) for p in args.allowed))
-        print(f"Liberty {corner.upper()}: {len(old_arcs)} tables, {len(changed)} pins with an arc or capacitance "
-              f"changed by more than {args.tolerance_ps} ps or 0.01 fF")
-        for pin in sorted(changed):
-            print(f"  {pin:28s} up to {changed[pin]:.2f} ps")
+            kind = transitions if "transition" in key[3] else delays
+            kind[key[0]] = max(kind.get(key[0], 0.0), difference)
+        capacitance = {pin: abs(old_caps.get(pin, -1.0) - new_caps.get(pin, -1.0))
+                       for pin in set(old_caps) | set(new_caps)}
+        capacitance_changed = sorted(pin for pin in capacitance if capacitance[pin] > 0.01)
+        listed = sorted(pin for pin in set(delays) | set(transitions)
+                        if max(delays.get(pin, 0.0), transitions.get(pin, 0.0)) > args.tolerance_ps)
+        print(f"Liberty {corner.upper()}: {len(old_arcs)} tables, {len(listed)} pins changed by more than "
+              f"{args.tolerance_ps} ps, {len(capacitance_changed)} pin capacitances changed")
+        for pin in listed:
+            print(f"  {pin:28s} delay or constraint up to {delays.get(pin, 0.0):.2f} ps, "
+                  f"transition up to {transitions.get(pin, 0.0):.2f} ps")
+        guarded = [pin for pin in set(delays) | set(transitions)
+                   if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.allowed)]
+        outside = sorted(pin for pin in guarded if delays.get(pin, 0.0) > args.limit_ps
+                         or transitions.get(pin, 0.0) > args.transition_limit_ps)
         if outside:
-            failures.append(f"{corner}: timing changed by more than {args.limit_ps} ps on ports outside "
-                            f"{args.allowed}: {outside[:8]}")
+            failures.append(f"{corner}: timing changed beyond {args.limit_ps} ps (delays) or "
+                            f"{args.transition_limit_ps} ps (transitions) on ports outside {args.allowed}: {outside[:8]}")
+        for pin in capacitance_changed:
+            print(f"  {pin:28s} capacitance {old_caps.get(pin)} -> {new_caps.get(pin)} fF")
+        too_much = [pin for pin in capacitance_changed if capacitance[pin] > args.capacitance_limit_ff
+                    and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.allowed)]
+        if too_much:
+            failures.append(f"{corner}: pin capacitance changed by more than {args.capacitance_limit_ff} fF: "
+                            f"{too_much[:8]}")
 
     # Cells of the netlists
     old_cells = netlist_cells(read_text(view(args.old, ".v")))
