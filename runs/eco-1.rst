@@ -45,37 +45,39 @@ Changes
      - Count
      - Note
    * - Cells added
-     - 407
-     - 295 cone cells and 115 tap buffers, less 3 buffers that repair took out
-       of the cones; none of them is a register
+     - 408
+     - 295 cone cells and 115 tap buffers, with 2 buffers that repair added
+       and 4 inverters that it took out of the cones; none of them is a
+       register
    * - Cells removed
      - 105
      - the old cones' gates left without a load: 101 in ``u_config``, 4
        ``remap`` buffers; no hold buffer, clock-tree cell or register
    * - Cells resized
      - 0
-     - of release 1.0; repair resized 106 of the new cells
+     - of release 1.0; repair resized 87 of the new cells and none of the
+       taps
    * - Cells moved
      - 0
      - checked by the script and by sign-off's frozen check
    * - Nets whose pins changed, routed again
-     - 571
-     - 164 nets of release 1.0 and 407 new nets
+     - 572
+     - 164 nets of release 1.0 and 408 new nets
    * - Nets whose routes changed with the same pins
-     - 7
+     - 13
      - moved by the router around the new wires
    * - Fill and decap cells replaced
-     - 578 removed or changed, 365 new
+     - 578 removed or changed, 363 new
      - only in the gaps that the new cells and the removed gates changed
    * - Scan chains
      - 16, unchanged
      - the chain file traced after the ECO equals release 1.0's line for line
 
-Sign-off counts 407 cells added, 105 removed, 0 resized, 0 moved and 683
-nets rerouted (the 171 nets of release 1.0 whose routes changed, the 407 new
+Sign-off counts 408 cells added, 105 removed, 0 resized, 0 moved and 690
+nets rerouted (the 177 nets of release 1.0 whose routes changed, the 408 new
 nets and the 105 that went with the removed gates). The ECO's configuration
 holds these to goals derived from the patch's size (cells added at most 450,
-removed at most 105, moved 0, nets at most 800), and its frozen table keeps
+removed at most 105, moved 0, nets at most 750), and its frozen table keeps
 the ports, pins, pin order, outline, placement and clock tree of release 1.0,
 with the 105 removed gates listed as exceptions.
 
@@ -96,7 +98,7 @@ Timing before and after
    * - Hold at FF, sign-off
      - +9.34 ps
      - +9.79 ps
-     - +9.79 ps
+     - +9.80 ps
    * - Setup, the flow's own extraction
      - +38.73 ps
      - +38.72 ps
@@ -104,15 +106,15 @@ Timing before and after
    * - Hold, the flow's own extraction
      - +12.10 ps
      - +12.05 ps
-     - +12.11 ps
+     - +12.08 ps
    * - Worst setup at the 33 changed registers (flow)
-     - 
+     -
      - +74.0 ps
-     - 
+     - +63.5 ps
    * - Worst hold at the 33 changed registers (flow)
-     - 
+     -
      - +43.0 ps
-     - 
+     - +49.8 ps
 
 The first run hung the patched netlist's cells straight on the nets of
 release 1.0. Two of them, an ``INVx2`` and an ``INVx8``, went on the output of
@@ -129,17 +131,36 @@ flop's clock-to-output from 66.3 to 76.6 ps, and that path lost 14.7 ps
 Repair could not mend it, because every cell and net of release 1.0 was
 ``dont_touch``. The script now taps each shared net through a buffer of its
 own, so that a net of release 1.0 carries one ``BUFx2`` input whatever the
-cones hang on it. Setup at SS came back to +69.8 ps, on release 1.0's worst
-path, 0.2 ps below it, and hold at FF is +9.79 ps, on a scan path in engine 1
+cones hang on it, and repair may not resize the taps. Setup at SS came back to
++69.8 ps, on release 1.0's worst path, 0.2 ps below it, and hold at FF is
++9.80 ps, on a scan path in engine 1
 that the ECO does not touch (release 1.0's worst hold path, between the
 domains, gained 0.45 ps because a removed gate no longer loads it).
+
+Faults found in the scripts
+---------------------------
+
+A reading of the scripts against this run's outputs found faults that did
+not change this layout but would have broken another, and they were mended
+before the final run: a clean checkout had no rule for release 1.0's final
+database; a failed cone extraction passed, because its log went through
+``tee``; a cone cell with two outputs (a full adder) stopped the cone script
+where the cones read one of them; the ECO cleared the ``dont_touch`` marks
+that the flow had put on the hand-built clock delay buffers; repair upsized
+seven tap buffers; the chain tracer neither counted inverters nor took each
+chain's edge from its clock path; and a change of the ECO's settings or of the
+flow's settings did not run the ECO again. The same reading checked all 105
+removed gates against release 1.0's netlist (every load was another removed
+gate or a changed register's ``D`` pin), found the 33 registers to be exactly
+those whose next state the patch changes, and found that every net whose pins
+changed is routed again and that no old cell moved or changed its master.
 
 Not done or not clean
 ---------------------
 
 - The hold repair on the new logic reports about 1,100 endpoints below its
-  20 ps margin. They are release 1.0's, which repair may not touch; the
-  changed registers' own worst hold is +43 ps, and sign-off's hold is met.
+  20 ps margin. They are release 1.0's, which repair may not touch. The
+  changed registers' own worst hold is +49.8 ps, and sign-off's hold is met.
 - The new wires change the coupling of a few neighbouring nets, so the
   timing models of ports that the ECO does not touch moved slightly
   (Ardmore-ECS integration, section Changes in release 1.1).

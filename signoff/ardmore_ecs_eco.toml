@@ -85,8 +85,8 @@ reason = "the old cones of HDR_ERRORS, TLAST_ERRORS and the response's error bit
 
 # Size of the ECO, from the patch (run eco-1): the 33 changed registers' cones hold 295 cells in the patched
 # netlist and read 115 nets of release 1.0, each through one new buffer; 105 gates of release 1.0 are left
-# without a load; 571 nets change their pins. The margins leave 10% for repair buffers on the new logic and
-# 40% for neighbouring nets that the router moves.
+# without a load, and their 105 output nets go with them; 572 nets change their pins. The margins leave 10%
+# for repair buffers on the new logic and for neighbouring nets that the router moves.
 [[goal]]
 figure = "cells_added"
 max = 450
@@ -101,4 +101,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 800
+max = 750
