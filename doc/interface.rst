@@ -434,12 +434,12 @@ access to an unmapped address and every refusal below end with SLVERR
      - ``[5:0]`` bases held by the free list, 0 to 32
    * - 0x018
      - ``HDR_ERRORS``
-     - RO in 1.0, RC from 1.1
+     - RO in 1.0, WC from 1.1
      - 0
      - ``[15:0]`` malformed headers, saturating
    * - 0x01C
      - ``TLAST_ERRORS``
-     - RO in 1.0, RC from 1.1
+     - RO in 1.0, WC from 1.1
      - 0
      - ``[15:0]`` writes with a misplaced ``s_axis_tlast``, saturating
    * - 0x020
@@ -484,7 +484,7 @@ Clearing the error counters
 In release 1.0, ``HDR_ERRORS`` and ``TLAST_ERRORS`` are read-only, so a write
 to either ends with SLVERR, and only a core reset clears them. From release
 1.1, a write to either register with ``s_axil_wstrb`` = 4'b1111 sets that
-counter to 0 and ends with OKAY (RC in the table above). The write data is
+counter to 0 and ends with OKAY (WC, write clears, in the table above). The write data is
 ignored. A write with other strobes ends with SLVERR and changes nothing, as
 for every register. Reads are the same in both releases.
 
@@ -495,9 +495,11 @@ effect at ``core_clk`` edge H + 1. Once ``s_axil_bvalid`` of the write is
 presented, the counter holds what it counted from edge H + 1 on.
 
 Both counters count an error at the ``core_clk`` edge after the edge that
-accepts its beat. A header beat that ``HDR_ERRORS`` counts, or the data beat
-that ``TLAST_ERRORS`` counts (the beat with an early ``s_axis_tlast``, or the
-16·n-th data beat without one), accepted at edge E is counted at edge E + 1.
+accepts its beat. A header beat that ``HDR_ERRORS`` counts, the first beat of
+a run of beats without ``s_axis_tuser`` where a header is expected, or the
+data beat that ``TLAST_ERRORS`` counts (the beat with an early
+``s_axis_tlast``, or the 16·n-th data beat without one), accepted at edge E is
+counted at edge E + 1.
 A count at edge H + 1 or later is kept, so an error counted at the clear's own
 edge makes the counter read 1, even when the counter was saturated. A count at
 edge H or earlier is cleared with the rest. No error is lost or counted twice.

@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=latency",
       "+test=geometry",
-      "+test=errors",
+      "+test=errors_and_clear",
       "+test=backpressure",
       "+test=tables",
       "+test=seals",
@@ -65,8 +65,7 @@
       "+test=model_case",
       "+test=recovery",
       "+test=framing",
-      "+test=axi_order",
-      "+test=error_clear"
+      "+test=axi_order"
     ]
   },
   "spec": "doc/interface.rst",
