@@ -111,6 +111,79 @@ and the refills draw from random sequences of their own, and no call takes
 two random draws as arguments, because the order in which arguments are
 evaluated is not defined.
 
+Release 1.1
+-----------
+
+Release 1.1's bench is release 1.0's with the patch in ``eco/``, applied to
+the copy in ``build/eco/src`` by ``make eco-src``. The patch gives the bench's
+register model the clear rule of the interface specification (section
+Clearing the error counters): a full-strobe write to either counter sets the
+model's count to 0 at the handshake edge H, before the beat accepted at H is
+counted, and partial strobes are refused. Release 1.0's ``tables`` run now
+expects OKAY for its full-strobe writes to both counters, and refused writes
+with partial strobes take their place. Every other run is unchanged. The
+reference model clears on a full-strobe write as well, with five more
+known-answer tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``error_clear``
+     - A clear of each counter at 0 (with any data), in mid-count while the
+       other keeps its count, and with each of the 15 partial strobe patterns.
+       Each of five errors (bad count, ``tlast`` on the header, an unmarked
+       beat, early and missing ``tlast``) is accepted one cycle at a time from
+       edge H - 4 to H + 4 of a clear, and the counter must read 0 up to H - 1
+       and 1 from H on. ``HDR_ERRORS`` is driven to 65,535 and cleared with a
+       bad count at H, which must leave 1. A clear is the first access after
+       each reset alone and both together, waiting at the pins during the
+       reset or made after new errors.
+   * - ``error_saturation``
+     - Bench lists only. ``error_clear`` with both counters driven to 65,535,
+       about a million cycles: a missing ``tlast`` at H of a clear of
+       ``TLAST_ERRORS`` leaves 1, and a header with ``tlast`` at H - 1 of a
+       clear of ``HDR_ERRORS`` leaves 0.
+   * - ``errors_and_clear``
+     - ``error_clear`` followed by ``errors``, one run, because sign-off takes
+       twelve runs at most. Sign-off runs it in place of ``errors``.
+
+A clear meeting an error at one edge is a cover property on the ports for each
+kind of error, and one for each counter at 65,535. The bench also counts the
+meetings itself and fails the run where a count stays 0, since Verilator's
+sign-off build ignores cover statements. Both simulators give the same counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting at the clear's edge
+     - ``error_saturation``, both simulators
+   * - Bad count, ``tlast`` on the header, unmarked beat
+     - 3, 1, 1
+   * - Early ``tlast``, missing ``tlast``
+     - 1, 2
+   * - ``HDR_ERRORS`` and ``TLAST_ERRORS`` at 65,535
+     - 1, 1
+
+In the bench's builds, release 1.1's 15 runs at four engines and
+``r2``, ``r4``, ``recovery``, ``framing``, ``error_clear`` and
+``error_saturation`` at two engines pass in Verilator and in the four-state
+simulator, and so do the start-state runs of ``resets``. ``error_clear`` takes
+0.5 s and ``error_saturation`` 11 s in Verilator. Sign-off's bench, coverage
+and mutant checks pass on the patched RTL with ``errors_and_clear`` (run
+``release-1.1``): 98.4% of lines and 98.4% of branches, and mutants 29 of 30
+and 19 of 20, with the survivors 23 and 105 of release 1.0 (section Surviving
+mutants). No mutant of that draw falls in the clear's logic.
+
+The new run was seen to fail in scratch copies: on release 1.0's RTL (41
+errors, such as a full-strobe write to ``HDR_ERRORS`` answered with SLVERR and
+a counter not cleared), with the clear moved to edge H + 2, and with an error
+at the clear's own edge lost (12 errors each, among them every kind at H and
+both saturated meetings), and with the sweep changed so that no beat is
+accepted at H (every kind never accepted at H and every meeting never
+reached).
+
 Resets from other start states
 ------------------------------
 
@@ -332,8 +405,12 @@ The following are not tested by any run:
 
 - the same-cycle collisions in sign-off, because ``test=collisions`` needs the
   probes,
-- error counter saturation at 65,535 and the wrap of the 17-bit index and
-  sequence number (the reference model's tests cover both),
+- in release 1.0, error counter saturation at 65,535 (release 1.1's
+  ``error_clear`` and ``error_saturation`` reach it), and in both releases the
+  wrap of the 17-bit index and sequence number (the reference model's tests
+  cover it),
+- a clear whose response a ``cfg_rst_n`` pulse alone drops, which the
+  interface specification lets take effect once or not at all,
 - scan behaviour beyond ``scan_en`` pulses during reset; scan shift is checked
   on the placed netlist by its own script,
 - an AXI4-Lite write whose AW is taken without its W, because the block raises
