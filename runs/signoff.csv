@@ -15,3 +15,19 @@ ardmore_ecs,setup_slack_ns,0.070011
 ardmore_ecs,synth_cells,32678
 ardmore_ecs,timed_endpoints,53924
 ardmore_ecs,wire_length_um,633293
+ardmore_ecs_eco,bench_data_latency_cycles,3
+ardmore_ecs_eco,bench_ingest_beats_per_cycle,0.9878
+ardmore_ecs_eco,bench_parity_latency_cycles,5
+ardmore_ecs_eco,cell_area_um2,6678.18
+ardmore_ecs_eco,core_area_um2,57578.3
+ardmore_ecs_eco,die_area_um2,58658.5
+ardmore_ecs_eco,excepted_endpoints,8
+ardmore_ecs_eco,exceptions,5
+ardmore_ecs_eco,hold_slack_ns,0.009799
+ardmore_ecs_eco,max_delays_ns,1
+ardmore_ecs_eco,period_ns,1
+ardmore_ecs_eco,power_mw,81.0973
+ardmore_ecs_eco,setup_slack_ns,0.069775
+ardmore_ecs_eco,synth_cells,32686
+ardmore_ecs_eco,timed_endpoints,53924
+ardmore_ecs_eco,wire_length_um,636780
