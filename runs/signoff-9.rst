@@ -2,7 +2,8 @@ signoff-9: release 1.1's figures recorded
 =========================================
 
 ``signoff run signoff/ardmore_ecs_eco.toml --record -j 8`` on the layout of
-run ``eco-1``, rebuilt from commit ``1f87ab8``, gave SIGNOFF PASS with 29
+run ``eco-1`` (the ECO scripts of commit ``24c06cc``) and the bench of commit
+``7100de4``, in the working tree, gave SIGNOFF PASS with 29
 checks passed, and wrote release 1.1's 16 figures into ``runs/signoff.csv``
 under the name ``ardmore_ecs_eco``. Release 1.0's rows are unchanged. The run
 took 30 minutes, DRC the longest of it. Release 1.1's own checks (``make
