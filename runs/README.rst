@@ -219,3 +219,33 @@ standard-cell and macro area in um2.
      - 0
      - 29,701
      - `signoff-8.rst <signoff-8.rst>`_
+   * - ``power-1``
+     - release 1.0's layout, doc fix ``d791756``
+     - Sign-off's power check on release 1.0: 81.1 mW split into standard cells, the SRAMs' Liberty share and the specification's SRAM figures
+     -
+     -
+     -
+     -
+     -
+     -
+     - `power-1.rst <power-1.rst>`_
+   * - ``eco-1``
+     - scripts of ``24c06cc``
+     - Release 1.1 as an ECO on release 1.0's routed database: 408 cells added, 105 removed, 572 nets routed again, none moved
+     - +69.8
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,724
+     - `eco-1.rst <eco-1.rst>`_
+   * - ``signoff-9``
+     - ``7100de4``, layout of ``eco-1``
+     - ``signoff run`` on release 1.1's configuration with its figures recorded: SIGNOFF PASS, own checks pass
+     - +69.8
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,724
+     - `signoff-9.rst <signoff-9.rst>`_
