@@ -434,9 +434,8 @@ sign-off's own. The SS and FF figures may be high by about as much.
 The macros' share is the specification's figure at every corner, because the
 macros have a typical view alone, so every figure in the Block column is an
 estimate. These figures belong to release 1.0. Release 1.1 reads 81.097 mW in
-sign-off, 0.01 mW above release 1.0 (run ``signoff-9``), all of it in its
-408 new cells, so its standard cells take 18.2 mW at TT and its budget is the
-same 55.4 mW.
+sign-off, 0.01 mW above release 1.0 (run ``signoff-9``), so its standard
+cells take 18.2 mW at TT and its budget is the same 55.4 mW.
 
 Clocks
 ------
