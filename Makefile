@@ -133,17 +133,23 @@ orientation-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
 	@echo "orientation-check-bad: both bad inputs failed, as they should"
 
 # Sign-off's DRC on further windows: one run of the drc check for each seed, each in its own folder,
-# then the windows that the whole run and these runs drew, counted together
+# then the windows that the whole run and these runs drew, counted together. For release 1.1, give
+# DRC_CONFIG=signoff/ardmore_ecs_eco.toml DRC_NAME=ardmore_ecs_eco, which also counts the ECO's changed cells
+# that the windows hold.
 DRC_SEEDS ?= 2 3 4 5 6
+DRC_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_NAME ?= $(TOP)
+DRC_PREFIX = build/signoff/$(if $(filter $(TOP),$(DRC_NAME)),,$(DRC_NAME)_)drc_seed
+DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,--changed $(FINAL_DEF) $(ECO_FINAL_DEF))
 .PHONY: drc-seeds
 drc-seeds: final
 	@for seed in $(DRC_SEEDS); do \
-	  out=build/signoff/drc_seed$$seed; \
-	  signoff run $(SIGNOFF_CONFIG) -j 8 --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
+	  out=$(DRC_PREFIX)$$seed; \
+	  signoff run $(DRC_CONFIG) -j 8 --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
 	  grep -q '^PASS  drc' $$out.log || { echo "drc-seeds: seed $$seed did not pass, log in $$out.log"; exit 1; }; \
 	  echo "drc-seeds: seed $$seed passed: $$(grep 'windows;' $$out.log | sed 's/^ *note: //')"; \
 	done
-	python3 scripts/drc_windows.py build/signoff/$(TOP) $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed))
+	python3 scripts/drc_windows.py $(DRC_CHANGED) build/signoff/$(DRC_NAME) $(foreach seed,$(DRC_SEEDS),$(DRC_PREFIX)$(seed))
 
 # Hold buffers of the routed design by the kind of path they serve, at FF
 .PHONY: hold-classes

@@ -4,10 +4,13 @@
 Each argument is a sign-off output folder whose drc/ holds the clipped window
 layouts (windowN.gds). A window is named by the lower-left corner of its
 layout's bounding box, rounded to 10 um. Prints the windows of each run and
-how many distinct windows all runs drew together.
+how many distinct windows all runs drew together. With --changed OLD.def
+NEW.def, also counts the cells that one layout adds or removes against the
+other, and how many of them lie in a drawn window.
 """
 import glob
 import os
+import re
 import sys
 
 import klayout.db as kdb
@@ -37,15 +40,60 @@ def windows(folder):
     return found, len(paths)
 
 
+def window_box(path):
+    """The window's own area: the smallest layer box of its clipped layout, since nets reach beyond it"""
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+    boxes = [box for box in boxes if not box.empty() and box.width() >= 5 and box.height() >= 5]
+    if not boxes:
+        sys.exit("drc_windows: %s has no layer box" % path)
+    return min(boxes, key=lambda box: box.width() * box.height())
+
+
+def components(path):
+    placed = {}
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    placed[match.group(1)] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+    if not placed:
+        sys.exit("drc_windows: no placed components in %s" % path)
+    return placed
+
+
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: drc_windows.py SIGNOFF_OUT...")
+    args = sys.argv[1:]
+    changed = None
+    if len(args) >= 3 and args[0] == "--changed":
+        changed = (args[1], args[2])
+        args = args[3:]
+    if not args:
+        sys.exit("usage: drc_windows.py [--changed OLD.def NEW.def] SIGNOFF_OUT...")
     union = set()
-    for folder in sys.argv[1:]:
+    boxes = []
+    for folder in args:
         found, count = windows(folder)
         print("drc_windows: %s: %d window layouts, %d distinct windows" % (folder, count, len(found)))
         union |= found
+        boxes += [window_box(path) for path in sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))]
     print("drc_windows: %d distinct windows in all" % len(union))
+    if changed:
+        old = components(changed[0])
+        new = components(changed[1])
+        cells = [new[name] for name in set(new) - set(old) if not name.startswith("FILLER")]
+        cells += [old[name] for name in set(old) - set(new) if not name.startswith("FILLER")]
+        inside = [cell for cell in cells if any(box.left <= cell[0] <= box.right and box.bottom <= cell[1] <= box.top
+                                                for box in boxes)]
+        print("drc_windows: %d cells added or removed, %d of them in a drawn window" % (len(cells), len(inside)))
 
 
 if __name__ == "__main__":
