@@ -484,9 +484,9 @@ Clearing the error counters
 In release 1.0, ``HDR_ERRORS`` and ``TLAST_ERRORS`` are read-only, so a write
 to either ends with SLVERR, and only a core reset clears them. From release
 1.1, a write to either register with ``s_axil_wstrb`` = 4'b1111 sets that
-counter to 0 and ends with OKAY (WC, write clears, in the table above). The write data is
-ignored. A write with other strobes ends with SLVERR and changes nothing, as
-for every register. Reads are the same in both releases.
+counter to 0 and ends with OKAY (WC, write clears, in the table above). The
+write data is ignored. A write with other strobes ends with SLVERR and changes
+nothing, as for every register. Reads are the same in both releases.
 
 Call H the rising edge of ``cfg_clk`` at which the write's handshake completes,
 the edge at which ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid`` and
@@ -499,10 +499,10 @@ accepts its beat. A header beat that ``HDR_ERRORS`` counts, the first beat of
 a run of beats without ``s_axis_tuser`` where a header is expected, or the
 data beat that ``TLAST_ERRORS`` counts (the beat with an early
 ``s_axis_tlast``, or the 16·n-th data beat without one), accepted at edge E is
-counted at edge E + 1.
-A count at edge H + 1 or later is kept, so an error counted at the clear's own
-edge makes the counter read 1, even when the counter was saturated. A count at
-edge H or earlier is cleared with the rest. No error is lost or counted twice.
+counted at edge E + 1. A count at edge H + 1 or later is kept, so an error
+counted at the clear's own edge makes the counter read 1, even when the
+counter was saturated. A count at edge H or earlier is cleared with the rest.
+No error is lost or counted twice.
 
 When requests meet
 ------------------
