@@ -377,3 +377,24 @@ frozen RTL and scripts stay as they are so that ``make`` rebuilds the frozen
 database, and the change is a patch under ``eco/`` with a script on that
 database and its own sign-off configuration. CI runs coverage with the bench
 from the freeze on.
+
+Release 1.1
+-----------
+
+Release 1.1 is the first functional change made that way. A write clears
+``HDR_ERRORS`` or ``TLAST_ERRORS`` (Ardmore-ECS interface, section Clearing
+the error counters). ``eco/rtl.patch`` makes both counters writable in
+``ecs_config``, which changes the next state of 33 registers: the two 16-bit
+counters and the response's error bit. The patched RTL is synthesized with
+release 1.0's script, and ``eco/eco_cones.py`` takes those registers' fan-in
+cones from the new netlist, 295 cells that read the outputs of 115 registers
+of release 1.0. ``eco/eco_layout.tcl`` puts them into release 1.0's routed
+database. Each net of release 1.0 that the cones read gets one new buffer and
+the cones hang on its output, so that no net of release 1.0 carries more than
+one new small load. The gates that only fed the old cones are removed, the
+new cells go into free sites with every other cell held, only the new logic
+is repaired, and only the nets whose pins changed are routed again. The
+ECO's sign-off configuration (``signoff/ardmore_ecs_eco.toml``) includes the
+same locked limits and holds the ports, pins, pin order, outline, placement
+and clock tree of release 1.0, with goals on the ECO's size that follow from
+the patch (run ``eco-1``).
