@@ -176,6 +176,32 @@ and mutant checks pass on the patched RTL with ``errors_and_clear`` (run
 and 19 of 20, with the survivors 23 and 105 of release 1.0 (section Surviving
 mutants). No mutant of that draw falls in the clear's logic.
 
+Two further draws of sign-off's mutant check on the patched RTL (``--seed 2``
+and ``--seed 3``) left four survivors in logic that release 1.1 does not
+change, each a gap of release 1.0's bench as well. Release 1.1's bench patch
+closes them with checks at the ports, and both draws then leave none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Check added, in runs that sign-off runs
+   * - AXI4-Lite slave's idle term without its access states (seed 2, 8)
+     - A monitor in every run fails when a ready is high between an access's
+       request and its response. ``axi_order`` adds eight overlapping pairs,
+       a write then a read and a read then a write, with the first response
+       held 0 to 6 cycles while the second request waits at the pins.
+   * - Parity port 2's 63-credit limit (seed 2, 13)
+     - ``backpressure`` grants every east port 200 credits with its receiver
+       holding every beat, and exactly 63 beats or records must leave each.
+   * - The seal queue's buffer demand (seed 3, 15)
+     - ``seals`` holds records back until six wait beyond the seal credits,
+       then grants one seal credit every 2, 5 and 8 cycles.
+   * - One coefficient byte's write enable (seed 3, 22)
+     - ``tables`` writes every coefficient of the table that is not selected
+       with distinct values and reads back all 96 of both tables, with each
+       table selected in turn.
+
 The new run was seen to fail in scratch copies: on release 1.0's RTL (41
 errors, such as a full-strobe write to ``HDR_ERRORS`` answered with SLVERR and
 a counter not cleared), with the clear moved to edge H + 2, and with an error

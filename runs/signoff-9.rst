@@ -57,5 +57,6 @@ Two further draws of the mutant check on release 1.1 (``--only mutants
 default draw does not make: in the AXI4-Lite slave's idle term (seed 2, 8),
 in parity port 2's 63-credit limit (seed 2, 13), in the seal queue's buffer
 demand (seed 3, 15) and in one coefficient byte's write enable (seed 3, 22).
-None is in the logic of the clear. They are answered in the verification
-page.
+None is in the logic of the clear. Each got a check at the ports in release
+1.1's bench patch after this run, and both draws then left no survivor
+(verification page, section Release 1.1).
