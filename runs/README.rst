@@ -249,3 +249,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,724
      - `signoff-9.rst <signoff-9.rst>`_
+   * - ``release-1.1``
+     - ``6c83274`` (tag ``v1.1``)
+     - ``make signoff ECO_SIGNOFF_ARGS=--release`` from a clean checkout: release 1.0 SIGNOFF PASS and release 1.1 SIGNOFF PASS with nothing open, own checks pass on both; DRC on two further seeds
+     - +69.8
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,724
+     - `release-1.1.rst <release-1.1.rst>`_

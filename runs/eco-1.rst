@@ -73,6 +73,10 @@ Changes
      - 16, unchanged
      - the chain file traced after the ECO equals release 1.0's line for line
 
+The names of every cell added, removed and resized and of every net routed
+again are in ``runs/eco-1-changes.rpt``, the script's report of the release
+run.
+
 Sign-off counts 408 cells added, 105 removed, 0 resized, 0 moved and 690
 nets rerouted (the 177 nets of release 1.0 whose routes changed, the 408 new
 nets and the 105 that went with the removed gates). The ECO's configuration

@@ -15,73 +15,97 @@ integration notes for the chip team.
 
 ## Status
 
-Release 1.0 is signed off. It is commit `e528fc5`, tagged `v1.0`. From a clean
-checkout of that commit, `make signoff SIGNOFF_ARGS=--release` rebuilt the
-layout of run `route-3`, wrote and checked the hand-off views, and
-`signoff run --release` gave SIGNOFF PASS with nothing open, with every one of
-the project's own checks passing (run `release-1.0`). Its figures equal those
-in `runs/signoff.csv`, which `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of `ee2c3ce` (release 1.0 with its record) wrote again unchanged (run
-`signoff-8`). The figures below come from run `release-1.0` unless the
-last column names another, and every run is listed in
-[runs/README.rst](runs/README.rst). The hand-off and what the chip team must
-know are in the integration notes (`doc/integration.rst`), and the views'
-checks in run `views-1`.
+Two releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
+(run `release-1.0`). Release 1.1 adds one function, a write that clears the
+error counters `HDR_ERRORS` and `TLAST_ERRORS`, made as an ECO on the routed
+database of release 1.0: commit `6c83274`, tagged `v1.1` (run
+`release-1.1`). The RTL, testbench, constraints and layout scripts of release
+1.0 are unchanged. Release 1.1's changes to the RTL, the bench and the
+reference model are patches in `eco/`, which `make` applies to a copy, and the
+ECO is a script on release 1.0's database (run `eco-1`).
 
-| Target | Specification | Measured | Run |
-| --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps, worst of both modes and all corners | `release-1.0` |
-| Hold at SS and FF | met | +9.34 ps, worst of both modes and all corners | `release-1.0` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met, with 80 ps setup and 58 ps hold uncertainty | `release-1.0` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | `release-1.0` |
-| Data latency | at most 5 cycles | 3 | `release-1.0` |
-| Parity latency | at most 7 cycles | 5 | `release-1.0` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS (estimate: SRAM power from a typical view) | `release-1.0` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um, 1.30 to 1 | `release-1.0` |
-| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | `release-1.0` |
-| Placed instances | no target | 40,980 cells after routing (clock tree and 1,119 hold buffers included), 7,359 taps, 9 macros, 118,007 fill and decap cells | `route-3` |
-| Utilization at start | 52% | 51.5% after placement | `route-3` |
-| Routing congestion (R10) | no overflow | none before detailed routing, 0 router violations | `route-3` |
-| SRAM inputs without hold buffers (R11) | every input | every input | `route-3` |
-| SLVT share | at most 32% | 0% | `release-1.0` |
-| Layers | M1 to M7, grid ending on M7 | as specified | `release-1.0` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | `release-1.0` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, nothing open | `release-1.0` |
+From a clean checkout of `6c83274`, `make signoff` rebuilt release 1.0
+and signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
+layout and signed it off under `signoff/ardmore_ecs_eco.toml`, which includes
+the same locked limits and adds a frozen table and the ECO's own goals. Both
+gave SIGNOFF PASS, release 1.1 with `--release`, and every own check passed on
+both layouts (run `release-1.1`). The figures below come from the runs in the
+last column, and every run is listed in [runs/README.rst](runs/README.rst).
+The hand-off, what changed between the releases and what the chip team must
+know are in the integration notes (`doc/integration.rst`).
+
+| Target | Specification | Release 1.0 | Release 1.1 | Runs |
+| --- | --- | --- | --- | --- |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | `release-1.0`, `release-1.1` |
+| Hold at SS and FF | met | +9.34 ps | +9.80 ps | `release-1.0`, `release-1.1` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | `release-1.0`, `release-1.1` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | `release-1.0`, `release-1.1` |
+| Data latency | at most 5 cycles | 3 | 3 | `release-1.0`, `release-1.1` |
+| Parity latency | at most 7 cycles | 5 | 5 | `release-1.0`, `release-1.1` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0`, `release-1.1` |
+| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | `power-1`, `release-1.1` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | `release-1.0`, `release-1.1` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | `release-1.0`, `release-1.1` |
+| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | `route-3`, `eco-1` |
+| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | `release-1.1` |
+| Frozen from release 1.0 | ports, pins, pin order, outline, placement, clock tree | | all kept; 105 removed gates excepted | `release-1.1` |
+| Utilization at start | 52% | 51.5% after placement | unchanged | `route-3` |
+| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | `route-3`, `eco-1` |
+| SLVT share | at most 32% | 0% | 0% | `release-1.0`, `release-1.1` |
+| Layers | M1 to M7, grid ending on M7 | as specified | as specified | `release-1.0`, `release-1.1` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | `release-1.0`, `release-1.1` |
+| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | `release-1.0`, `release-1.1`, `signoff-9` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0`, `release-1.1` |
 
 ### Closed, open and weak
 
-Closed for release 1.0: the completed targets (the die-area goal and the
-east-port budget of `m_credit_enable`), the hand-off views held against
+Closed for release 1.0: the completed targets, the hand-off views held against
 their sources (run `views-1`, and again in every `make signoff`), the
 integration notes on placement, IR-drop share, hold margin, estimates and
 metal fill, the check of the `N` and `FN` placements, the ready edges after
 each reset, the AXI4-Lite write ordering, the same-cycle collisions and
 resets from random and unknown start states (verification page), the scan
 order that halved the hold buffers (run `route-3`), and the release run
-(`release-1.0`).
+(`release-1.0`). The power figure, which counted every SRAM macro twice, is
+now given by its parts (run `power-1`).
 
-What stays open or weak:
+Closed for release 1.1: the counter clear in the RTL, the reference model, the
+interface specification and the bench (`error_clear`, `error_saturation`,
+`errors_and_clear`, with a cover property for each meeting of a clear and an
+error), the ECO on release 1.0's routed database with its record (`eco-1`),
+its sign-off configuration with the frozen table and the ECO's goals, its
+views and their comparison with release 1.0's (`make release-compare`), and
+its release run (`release-1.1`).
 
-- Setup has +70.0 ps at SS, on the sequencer's path into the seal queue's
+What stays open or weak, in both releases unless stated:
+
+- Setup has about +70 ps at SS, on the sequencer's path into the seal queue's
   occupancy counter, a chain of eight gates that no repair shortened. Hold has
-  +9.34 ps at FF, on a path between the domains that carries the 50 ps of pin
-  skew.
+  +9.34 ps (release 1.0) and +9.80 ps (release 1.1) at FF.
 - Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
-  616), the same windows in every run unless `--seed` draws others; a rule
-  broken only in a window that no run drew would not show. With five further
-  draws (`make drc-seeds`), six runs took 304 of the 616 windows together,
-  and all passed (run `release-1.0`). No metal fill is inserted, and the
-  kit's design-rule deck has no density rule.
+  616), the same windows in every run unless `--seed` draws others. With five
+  further draws (`make drc-seeds`), six runs took 304 of the 616 windows of
+  release 1.0 together, and all passed (run `release-1.0`). For release 1.1,
+  the default draw and two further seeds passed and took 234 windows
+  together, which hold 374 of the 513 cells that the ECO added or removed; the
+  other 139 lie in windows that no draw took, where only the router's own
+  check ran (run `release-1.1`). No metal fill is inserted, and the kit's
+  design-rule deck has no density rule.
 - The SRAM macros have a typical timing view alone, so every figure on their
-  paths, the power and the IR drop are estimates (integration notes, section
-  Estimates).
+  paths, the power and the IR drop are estimates (integration notes, sections
+  Power and Estimates). Sign-off's power counts the SRAMs twice, at their
+  Liberty power and at the specification's figures, so the IR drop is
+  conservative.
 - The router's estimate still finds 1.2% of the die above what detailed
   routing can fill, at the corners of the east units' bank b, although
   detailed routing ends clean.
-- Not covered by a test that sign-off runs: the same-cycle collisions and the
-  two mutant assertions, which need probes inside the block and run only in
-  the bench's own builds. Two mutants survive sign-off's check for that
-  reason (verification page).
+- Not covered by a test that sign-off runs: the same-cycle collisions, the two
+  mutant assertions (mutants 23 and 105 survive sign-off's check in both
+  releases), and release 1.1's saturation of `TLAST_ERRORS`, which takes a
+  million cycles and runs only in the bench's own builds (verification page).
+- Release 1.1's new wires add coupling beside a few nets that the ECO does not
+  change, so some scan ports' timing models move by up to 2.8 ps (integration
+  notes, section Release 1.1).
 - A mirrored (`FN`) copy of the block is allowed by the integration notes.
   It has no layout run of its own; `make orientation-check` places the LEF
   view at `N` and `FN` on a chip's tracks and finds every signal pin on a
@@ -113,13 +137,24 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make views-check`, `make views-check-bad` | Every hand-off view against what it was written from, and each check on a bad copy |
 | `make run-images` | The pictures in `runs/images` from the routed layout |
 | `make scan-shift`, `make reset-x` | Scan shift through every chain, and no unknown control output after reset |
-| `make signoff` | Everything from a clean checkout to GDS and the views, then `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` or `--release` are passed on) |
+| `make eco-src` | Release 1.1's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
+| `make eco-model-test`, `make eco-bench`, `make eco-sim`, `make eco-reset-random`, `make eco-reset-x`, `make eco-lint` | The checks above on release 1.1's sources, in the copy |
+| `make eco-synth` | Release 1.1's synthesized netlist `build/eco/synth/ardmore_ecs.v` |
+| `make eco` | The ECO on release 1.0's routed database: DEF and GDS in `build/eco/pnr/final/`, the record of its changes in `build/eco/pnr/reports/eco_changes.rpt` |
+| `make eco-views`, `make eco-own-checks` | Release 1.1's hand-off views in `build/eco/views/`, and the project's own checks on its layout |
+| `make release-compare`, `make release-compare-bad` | Release 1.1's views against release 1.0's, and the check on two bad inputs |
+| `make signoff` | Everything from a clean checkout to GDS and the views of both releases, then `signoff run` and the project's own checks for each (`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0 and of release 1.1) |
 | `make ci` | The CI steps below |
 
-The test command that CI runs is `bash .ci/run`. It runs the model tests,
-`signoff run signoff/ardmore_ecs.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with its checks (every constraint matches an object, no
-unconstrained endpoint, macros legal, every supply pin connected), equivalence of
-the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the
-floorplan, SLVT, scan shift and reset checks, and ends with a line
-`N passed, N failed`.
+The test command that CI runs is `bash .ci/run`. For release 1.0 it runs the
+model tests, `signoff run signoff/ardmore_ecs.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with its
+checks (every constraint matches an object, no unconstrained endpoint, macros
+legal, every supply pin connected), equivalence of the placed netlist with the
+RTL, `signoff run --early` on the placed DEF, and the floorplan, SLVT, scan
+shift and reset checks. For release 1.1 it applies the patches in `eco/`, runs
+the patched reference model's tests and `signoff run
+signoff/ardmore_ecs_eco.toml --only lock,design,bench,coverage,mutants` on the
+patched copy. The ECO's layout is not built in CI, since its netlist is release
+1.0's with the new cones, whose equivalence sign-off proves in `make signoff`.
+CI ends with a line `N passed, N failed`.
