@@ -104,8 +104,12 @@ What stays open or weak, in both releases unless stated:
   releases), and release 1.1's saturation of `TLAST_ERRORS`, which takes a
   million cycles and runs only in the bench's own builds (verification page).
 - Release 1.1's new wires add coupling beside a few nets that the ECO does not
-  change, so some scan ports' timing models move by up to 2.8 ps (integration
-  notes, section Release 1.1).
+  change, so the timing models of eight ports outside AXI4-Lite (scan ports and
+  two ingest data bits) move by up to 2.8 ps, and one output transition by
+  3.5 ps (integration notes, section Release 1.1).
+- Release 1.1's bench does not test a clear whose response a `cfg_rst_n`
+  pulse alone drops, which the interface specification lets take effect once
+  or not at all.
 - A mirrored (`FN`) copy of the block is allowed by the integration notes.
   It has no layout run of its own; `make orientation-check` places the LEF
   view at `N` and `FN` on a chip's tracks and finds every signal pin on a
