@@ -3,7 +3,6 @@
 
 import argparse
 import fnmatch
-import fnmatch
 import gzip
 import hashlib
 import re
@@ -51,15 +50,18 @@ def lef_shapes(text):
 
 
 def liberty_arcs(text):
-    """Return {(pin, related pin, timing type, table): [values]} and {pin: capacitance}"""
+    """Return {(pin, related pin, timing type, table): (index 1, index 2, values)} and {pin: capacitance}"""
     arcs = {}
     caps = {}
+    templates = {}
     text = text.replace("\\\n", " ")
     stack = []
     pin = None
     related = None
     timing_type = None
     table = None
+    template = None
+    indices = {}
     values = []
     for line in text.splitlines():
         stripped = line.strip()
@@ -67,22 +69,36 @@ def liberty_arcs(text):
         if opened:
             kind, name = opened.group(1), opened.group(2).strip().strip('"')
             stack.append(kind)
-            if kind == "pin":
+            if kind == "lu_table_template":
+                template = name
+                templates[name] = {}
+            elif kind == "pin":
                 pin = name
             elif kind == "timing":
                 related = None
                 timing_type = "combinational"
             elif pin is not None and "timing" in stack:
                 table = kind
+                indices = dict(templates.get(name, {}))
                 values = []
             continue
         if stripped.startswith("}"):
             kind = stack.pop() if stack else None
-            if kind == "pin":
+            if kind == "lu_table_template":
+                template = None
+            elif kind == "pin":
                 pin = None
             elif kind == table and table is not None:
-                arcs[(pin, related, timing_type, table)] = values
+                arcs[(pin, related, timing_type, table)] = (indices.get("index_1"), indices.get("index_2"), values)
                 table = None
+            continue
+        index = re.match(r"(index_[12])\s*\(\s*\"([^\"]*)\"", stripped)
+        if index:
+            numbers = [float(number) for number in index.group(2).split(",")]
+            if template is not None:
+                templates[template][index.group(1)] = numbers
+            elif table is not None:
+                indices[index.group(1)] = numbers
             continue
         attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", stripped)
         if attribute and pin is not None:
@@ -96,6 +112,43 @@ def liberty_arcs(text):
         if table is not None and stripped.startswith("values"):
             values.extend(float(number) for number in re.findall(r"-?\d+(?:\.\d*)?(?:[eE]-?\d+)?", stripped[6:]))
     return arcs, caps
+
+
+def interpolate(points, values, x):
+    """Linear interpolation on sorted points, extended linearly past the ends"""
+    if len(points) == 1:
+        return values[0]
+    upper = 1
+    while upper < len(points) - 1 and x > points[upper]:
+        upper += 1
+    x0, x1 = points[upper - 1], points[upper]
+    return values[upper - 1] + (values[upper] - values[upper - 1]) * (x - x0) / (x1 - x0)
+
+
+def table_at(table, x, y):
+    """Value of a one- or two-dimensional table at (x, y)"""
+    index_1, index_2, values = table
+    if index_2 is None:
+        return interpolate(index_1, values, x)
+    rows = [values[row * len(index_2):(row + 1) * len(index_2)] for row in range(len(index_1))]
+    return interpolate(index_1, [interpolate(index_2, row, y) for row in rows], x)
+
+
+def table_difference(old, new):
+    """Largest difference of two tables, on the union of their index points where the points differ"""
+    if old is None or new is None:
+        return float("inf")
+    if old[:2] == new[:2] and len(old[2]) == len(new[2]):
+        return max((abs(a - b) for a, b in zip(old[2], new[2])), default=0.0)
+    for table in (old, new):
+        size = len(table[0] or []) * len(table[1] or [1])
+        if table[0] is None or size != len(table[2]):
+            return float("inf")
+    if (old[1] is None) != (new[1] is None):
+        return float("inf")
+    xs = sorted(set(old[0]) | set(new[0]))
+    ys = sorted(set(old[1]) | set(new[1])) if old[1] is not None else [0.0]
+    return max(abs(table_at(old, x, y) - table_at(new, x, y)) for x in xs for y in ys)
 
 
 def netlist_cells(text):
@@ -176,10 +229,7 @@ def main():
         for key in set(old_arcs) | set(new_arcs):
             old_values = old_arcs.get(key)
             new_values = new_arcs.get(key)
-            if old_values is None or new_values is None or len(old_values) != len(new_values):
-                difference = float("inf")
-            else:
-                difference = max((abs(a - b) for a, b in zip(old_values, new_values)), default=0.0)
+            difference = table_difference(old_values, new_values)
             kind = transitions if "transition" in key[3] else delays
             kind[key[0]] = max(kind.get(key[0], 0.0), difference)
         capacitance = {pin: abs(old_caps.get(pin, -1.0) - new_caps.get(pin, -1.0))
