@@ -46,10 +46,14 @@ lint:
 # Continuous integration steps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := build/ci
-.PHONY: ci ci-signoff-function ci-eco-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
+.PHONY: ci ci-signoff-function ci-eco-signoff-function ci-spares-signoff-lock ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+
+# Release 1.2: its configuration's lock and design checks
+ci-spares-signoff-lock: $(ECO_STAMP)
+	signoff run signoff/$(TOP)_spares.toml --only lock,design -j 8 --out $(CI_DIR)/spares_lock
 
 # Release 1.1: the patched copy under the ECO's own configuration
 ci-eco-signoff-function: $(ECO_STAMP)
@@ -87,19 +91,22 @@ VT_DEF ?= $(PLACED_DEF)
 vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
 
-# Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0 and then for
-# the ECO of release 1.1 on its layout
-# SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's.
+# Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0, then for the
+# ECO of release 1.1 on its layout, then for release 1.2's spare cells on release 1.1's layout
+# SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's
+# and SPARES_SIGNOFF_ARGS to release 1.2's.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
 .PHONY: signoff own-checks
-signoff: final views eco eco-views
+signoff: final views eco eco-views spares spares-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8 $(SPARES_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -270,3 +277,104 @@ release-compare-bad:
 	  grep '^FAIL' $(RELEASE_BAD)/$$case.log; \
 	done
 	@echo "release-compare-bad: both bad inputs failed, as they should"
+
+# Release 1.2: spare-cell clusters on release 1.1's layout, with its hand-off views and the project's own checks
+# The clusters come from spares/plan_clusters.py, whose output spares/clusters.txt is committed; make spares-plan
+# writes it again from release 1.1's final DEF.
+SPARES_SIGNOFF_CONFIG := signoff/$(TOP)_spares.toml
+SPARES_CHECK_DIR := build/spares/checks
+SPARES_VIEWS_DIR := build/spares/views
+SPARES_FINAL_DEF := build/spares/pnr/final/6_final.def
+SPARES_FINAL_NETLIST := build/spares/pnr/results/6_final.v
+SPARES_FINAL_CHAINS := build/spares/pnr/results/scan_chains.txt
+SPARES_VIEWS_ARGS = VIEWS_ODB=build/spares/pnr/results/6_final.odb VIEWS_DIR=$(SPARES_VIEWS_DIR) \
+	VIEWS_CHAINS=$(SPARES_FINAL_CHAINS) RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_SYNTHESIS=1
+.PHONY: spares-plan spares-views spares-own-checks
+
+spares-plan: $(ECO_FINAL_DEF)
+	python3 spares/plan_clusters.py --def $(ECO_FINAL_DEF) --lef $(PNR_LEF_DIR)/fakeram7_256x256.lef \
+	  --lef $(PNR_LEF_DIR)/fakeram_256x64.lef $(foreach vt,L R SL,--lef $(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --out spares/clusters.txt
+
+spares-views: spares
+	$(MAKE) --no-print-directory views $(SPARES_VIEWS_ARGS)
+
+spares-own-checks: spares
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARES_FINAL_NETLIST) SCAN_CHAINS=$(SPARES_FINAL_CHAINS) \
+	  CHECK_DIR=$(SPARES_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(ECO_RTL)" RESET_SYNTH_NETLIST=$(ECO_NETLIST) \
+	  RESET_PLACED_NETLIST=$(SPARES_FINAL_NETLIST) CHECK_DIR=$(SPARES_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(SPARES_FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(SPARES_FINAL_DEF) \
+	  FLOORPLAN_CHAINS=$(SPARES_FINAL_CHAINS) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(SPARES_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory spares-reach || failed=1; \
+	$(MAKE) --no-print-directory spares-release-compare || failed=1; \
+	$(MAKE) --no-print-directory spares-netlist-compare || failed=1; \
+	echo "release 1.2 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
+
+# Views of release 1.2 against those of release 1.1: the abstract must stay, and the spares may move a port's
+# timing only by the coupling of their wires, at most 5 ps (integration notes, section Release 1.2)
+SPARES_RELEASE_COMPARE = python3 scripts/compare_releases.py --limit-ps 5.0 --transition-limit-ps 5.0 \
+	--capacitance-limit-ff 0.5
+.PHONY: spares-release-compare
+spares-release-compare:
+	$(SPARES_RELEASE_COMPARE) --old $(ECO_VIEWS_DIR) --new $(SPARES_VIEWS_DIR)
+
+# Release 1.2: each register within reach of a cluster that holds the whole spare mix, each hold tie within
+# its inputs and every spare input held (block specification, section Spare cells)
+SPARES_BAD := build/checks/spares_bad
+SPARES_REACH = python3 scripts/check_spares.py --mix spares/mix.txt --reach 40 --tie-inputs 10 \
+	$(foreach vt,R L SL,--lef $(PNR_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: spares-reach spares-reach-bad spares-netlist-compare spares-netlist-compare-bad
+spares-reach:
+	$(SPARES_REACH) $(SPARES_FINAL_DEF)
+
+# Each part of the check seen to fail: cluster C3, which registers depend on, taken out, and cluster W3
+# without its full adder
+spares-reach-bad:
+	rm -rf $(SPARES_BAD)/reach
+	mkdir -p $(SPARES_BAD)/reach
+	python3 scripts/drop_cluster.py $(SPARES_FINAL_DEF) C3 $(SPARES_BAD)/reach/no_cluster.def
+	python3 scripts/drop_cluster.py $(SPARES_FINAL_DEF) W3 $(SPARES_BAD)/reach/no_kind.def --kind FAx1
+	@for case in no_cluster no_kind; do \
+	  if $(SPARES_REACH) $(SPARES_BAD)/reach/$$case.def > $(SPARES_BAD)/reach/$$case.log 2>&1; then \
+	    echo "spares-reach-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(SPARES_BAD)/reach/$$case.log; \
+	done
+	@grep -q '^FAIL: [0-9]* registers are farther' $(SPARES_BAD)/reach/no_cluster.log || \
+	  { echo "spares-reach-bad: the no_cluster case failed, but not on the reach"; exit 1; }
+	@grep -q '^FAIL: cluster W3 is incomplete' $(SPARES_BAD)/reach/no_kind.log || \
+	  { echo "spares-reach-bad: the no_kind case failed, but not on W3's mix"; exit 1; }
+	@echo "spares-reach-bad: both bad inputs failed, as they should"
+
+# Release 1.2's netlist view against release 1.1's: every instance and connection kept, and only spare
+# cells and their hold nets added
+SPARES_NETLIST_COMPARE = python3 scripts/compare_netlists.py --added 'spare_*'
+spares-netlist-compare:
+	$(SPARES_NETLIST_COMPARE) $(ECO_VIEWS_DIR)/$(TOP).v $(SPARES_VIEWS_DIR)/$(TOP).v
+
+# Each part of the check seen to fail: a spare cell renamed out of the pattern, and an old cell's input
+# moved to a hold net
+spares-netlist-compare-bad:
+	rm -rf $(SPARES_BAD)/netlist
+	mkdir -p $(SPARES_BAD)/netlist
+	python3 scripts/edit_netlist.py $(SPARES_VIEWS_DIR)/$(TOP).v $(SPARES_BAD)/netlist/renamed.v \
+	  --rename spare_C1_NAND2x1_1 extra_C1_NAND2x1_1
+	python3 scripts/edit_netlist.py $(SPARES_VIEWS_DIR)/$(TOP).v $(SPARES_BAD)/netlist/moved.v \
+	  --move _05755_ A @spare_C1_hold_1/L
+	@for case in renamed moved; do \
+	  if $(SPARES_NETLIST_COMPARE) $(ECO_VIEWS_DIR)/$(TOP).v $(SPARES_BAD)/netlist/$$case.v \
+	      > $(SPARES_BAD)/netlist/$$case.log 2>&1; then \
+	    echo "spares-netlist-compare-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(SPARES_BAD)/netlist/$$case.log; \
+	done
+	@grep -q '^FAIL: added instances that match no' $(SPARES_BAD)/netlist/renamed.log || \
+	  { echo "spares-netlist-compare-bad: the renamed case failed, but not on the pattern"; exit 1; }
+	@grep -q "^FAIL: old instances' pins moved" $(SPARES_BAD)/netlist/moved.log || \
+	  { echo "spares-netlist-compare-bad: the moved case failed, but not on the moved pin"; exit 1; }
+	@echo "spares-netlist-compare-bad: both bad inputs failed, as they should"
