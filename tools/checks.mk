@@ -22,13 +22,14 @@ $(CELL_MODELS): scripts/cell_models.py
 # Scan shift through every chain of the placed netlist
 SCAN_NETLIST ?= build/pnr/results/3_place.v
 SCAN_CHAINS ?= build/pnr/results/scan_chains_place.txt
+SCAN_UNCHAINED ?=
 SCAN_DIR := $(CHECK_DIR)/scan
 SCAN_SIMULATOR := $(POPPY) sim --top scan_shift_tb -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS)
 
 # Run the scan shift check: $(1) netlist, $(2) chain file, $(3) work folder
 scan_shift = python3 scripts/scan_shift.py --netlist $(1) --chains $(2) --work $(3) \
 	--bench tests/scan_shift/scan_shift_tb.sv --models $(CELL_MODELS) $(CHECK_MODELS) \
-	--simulator "$(SCAN_SIMULATOR)" --timeout $(CHECK_TIMEOUT_S)
+	--simulator "$(SCAN_SIMULATOR)" --timeout $(CHECK_TIMEOUT_S) $(foreach pattern,$(SCAN_UNCHAINED),--unchained '$(pattern)')
 
 scan-shift: $(SCAN_NETLIST) $(CELL_MODELS)
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_DIR)/placed)

@@ -114,7 +114,7 @@ pnr-images: $(PNR_RESULTS)/5_1_grt.def
 FLOORPLAN_DEF ?= $(PNR_RESULTS)/3_place.def
 FLOORPLAN_CHAINS ?= $(PNR_RESULTS)/scan_chains_place.txt
 floorplan-check: $(FLOORPLAN_DEF)
-	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< \
+	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< CHECK_UNCHAINED='$(FLOORPLAN_UNCHAINED)' \
 	  CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_CONFIG=flow/config.mk \
 	  CHECK_LIMITS=signoff/ardmore_ecs.limits.toml \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
