@@ -302,12 +302,12 @@ spares-views: spares
 spares-own-checks: spares
 	@failed=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SPARES_FINAL_NETLIST) SCAN_CHAINS=$(SPARES_FINAL_CHAINS) \
-	  CHECK_DIR=$(SPARES_CHECK_DIR) || failed=1; \
+	  SCAN_UNCHAINED='spare_*' CHECK_DIR=$(SPARES_CHECK_DIR) || failed=1; \
 	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(ECO_RTL)" RESET_SYNTH_NETLIST=$(ECO_NETLIST) \
 	  RESET_PLACED_NETLIST=$(SPARES_FINAL_NETLIST) CHECK_DIR=$(SPARES_CHECK_DIR) || failed=1; \
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(SPARES_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(SPARES_FINAL_DEF) \
-	  FLOORPLAN_CHAINS=$(SPARES_FINAL_CHAINS) || failed=1; \
+	  FLOORPLAN_CHAINS=$(SPARES_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
 	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(SPARES_VIEWS_DIR) || failed=1; \
 	$(MAKE) --no-print-directory spares-reach || failed=1; \
 	$(MAKE) --no-print-directory spares-release-compare || failed=1; \
@@ -378,3 +378,15 @@ spares-netlist-compare-bad:
 	@grep -q "^FAIL: old instances' pins moved" $(SPARES_BAD)/netlist/moved.log || \
 	  { echo "spares-netlist-compare-bad: the moved case failed, but not on the moved pin"; exit 1; }
 	@echo "spares-netlist-compare-bad: both bad inputs failed, as they should"
+
+# Picture of the spare clusters on release 1.2's layout, committed under runs/images
+.PHONY: spares-image
+spares-image: $(SPARES_FINAL_DEF) spares/clusters.txt
+	mkdir -p build/spares/images build/spares/logs
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(SPARES_FINAL_DEF) CLUSTERS=spares/clusters.txt \
+	  OUT_FILE=build/spares/images/spares.png \
+	  $(PNR_KLAYOUT) -zz -r scripts/spare_picture.py \
+	  > build/spares/logs/spare_picture.log 2>&1 || { tail -20 build/spares/logs/spare_picture.log; exit 1; }
+	cat build/spares/logs/spare_picture.log
+	magick build/spares/images/spares.png -resize 800x -colors 256 build/spares/images/spares_small.png
+	cp build/spares/images/spares_small.png runs/images/spares.png

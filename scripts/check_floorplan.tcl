@@ -223,8 +223,21 @@ set plain 0
 set scan_flops [dict create]
 set clocks [dict create]
 set enable_misses 0
+set left_out 0
+set unchained_patterns [expr {[info exists ::env(CHECK_UNCHAINED)] ? $::env(CHECK_UNCHAINED) : ""}]
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  set name [string map {\\ {}} [$inst getName]]
+  set matched 0
+  foreach pattern $unchained_patterns {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {$matched && [regexp {^(SDF|DFF)} $master]} {
+    incr left_out
+    continue
+  }
   if {[string match DFF* $master]} {
     incr plain
   } elseif {[string match SDF* $master]} {
@@ -234,6 +247,9 @@ foreach inst $cells {
       incr enable_misses
     }
   }
+}
+if {$unchained_patterns ne ""} {
+  puts "note: $left_out flops matching $unchained_patterns left out of the scan checks"
 }
 check [expr {$plain == 0}] "every flop is a scan flop ($plain are not)"
 check [expr {$enable_misses == 0}] "every scan enable comes from scan_en ($enable_misses do not)"

@@ -2,6 +2,7 @@
 """Scan shift simulation of a scan-inserted netlist through every chain."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -44,6 +45,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, to which a file list is appended")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     parser.add_argument("--instance", default="dut", help="the design's instance in the testbench")
+    parser.add_argument("--unchained", action="append", default=[],
+                        help="name pattern of flops that stay out of the chains, such as unused spare flops")
     args = parser.parse_args()
 
     # Work on copies of the chain file and the netlist
@@ -85,8 +88,14 @@ def main():
             seen[flop] = position
             if flop not in scan_flops:
                 problems.append(f"{flop} of chain {position} is no scan flop of the netlist")
+    unchained = 0
     for flop in sorted(set(flops) - set(seen)):
-        problems.append(f"flop {flop} ({flops[flop]}) is in no chain")
+        if any(fnmatch.fnmatchcase(flop, pattern) for pattern in args.unchained):
+            unchained += 1
+        else:
+            problems.append(f"flop {flop} ({flops[flop]}) is in no chain")
+    if args.unchained:
+        print(f"scan_shift: {unchained} flops matching {' '.join(args.unchained)} left out of the chains")
     if problems:
         for problem in problems[:20]:
             print(f"scan_shift: {problem}")
