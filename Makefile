@@ -142,12 +142,15 @@ orientation-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
 # Sign-off's DRC on further windows: one run of the drc check for each seed, each in its own folder,
 # then the windows that the whole run and these runs drew, counted together. For release 1.1, give
 # DRC_CONFIG=signoff/ardmore_ecs_eco.toml DRC_NAME=ardmore_ecs_eco, which also counts the ECO's changed cells
-# that the windows hold.
+# that the windows hold. For release 1.2, give DRC_CONFIG=signoff/ardmore_ecs_spares.toml
+# DRC_NAME=ardmore_ecs_spares DRC_CHANGED_DEFS="build/eco/pnr/final/6_final.def build/spares/pnr/final/6_final.def",
+# which also names the spare clusters that no window holds.
 DRC_SEEDS ?= 2 3 4 5 6
 DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_NAME ?= $(TOP)
 DRC_PREFIX = build/signoff/$(if $(filter $(TOP),$(DRC_NAME)),,$(DRC_NAME)_)drc_seed
-DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,--changed $(FINAL_DEF) $(ECO_FINAL_DEF))
+DRC_CHANGED_DEFS ?= $(FINAL_DEF) $(ECO_FINAL_DEF)
+DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,--changed $(DRC_CHANGED_DEFS))
 .PHONY: drc-seeds
 drc-seeds: final
 	@for seed in $(DRC_SEEDS); do \

@@ -173,7 +173,11 @@ The block has two modes. In ``func`` both clocks run at their functional
 periods and ``scan_en`` is 0. In ``shift`` both clocks run at 5 ns, and
 ``scan_en`` is an input with a port delay, buffered as a tree, so its paths to
 every scan flop, clock-gate test enable and SRAM enable are timed. Every flop
-is in one of 16 chains, and ``cfg_clk`` flops have chains of their own.
+is in one of 16 chains, and ``cfg_clk`` flops have chains of their own. The
+spare flops of release 1.2 (section Spare cells) are the exception. They are
+not in a chain while unused, and a fix that takes one into use must also link
+it into a chain of its clock, between two flops of that chain's leaf, and
+trace the chain file again.
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. The two
 clocks reach the block on separate pins, and ``cfg_clk`` passes through the
@@ -266,6 +270,144 @@ With 23,046 um2 of macros and 6,635 um2 of cells after placement (scan flops,
 taps and port buffers included) the utilization is 51.5% (runs ``route-2``
 and ``route-3``),
 against the 52% the plan starts from.
+
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells to the routed layout of release 1.1,
+so that a later fix can be made in the metal layers alone. Each cluster holds
+the same mix, and every register of the design lies within 40 um of a
+cluster's centre, measured Manhattan from the register's origin. The centre of
+a cluster is the mean of its cells' origins.
+
+The mix follows from the logic that release 1.1's change took and from what a
+fix of a few gates needs. The 295 cells of release 1.1's cones (run
+``eco-1``) were mostly inverters (107), AND-OR and OR-AND gates (79, of which
+49 were AO32), OR2 (40), AND2 to AND5 (22), NAND2 (21) and OR3 (16). That change
+rebuilt two 16-bit counters, which is far more than a fix in metal can take.
+A fix of a few gates adds a term to a condition, changes a mux select, a parity
+or count bit, or a pipeline stage, or holds a signal at a constant. The mix
+therefore has two of each cell that such fixes use most (inverters, NAND2,
+NOR2 and OR2, the commonest gate in the design), one of each other type, and
+two scan flops. A larger AND-OR gate is built from AO21, AO22 and AND3 or OR3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In the block
+     - Use in a fix
+   * - ``INVx1``, ``INVx4``
+     - 2, 1
+     - 50, 25
+     - Polarity, and driving a longer net
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - 25, 25
+     - Repeating a net or fixing a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 50, 50
+     - Gating a condition
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 2
+     - 25, 50
+     - Adding a term
+   * - ``AND3x1``, ``OR3x1``
+     - 1, 1
+     - 25, 25
+     - Adding a term of three inputs
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``
+     - 1, 1, 1
+     - 25, 25, 25
+     - And-or and or-and terms
+   * - ``AO22x1``, ``AOI22x1``
+     - 1, 1
+     - 25, 25
+     - Two-input mux
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1, 1
+     - 25, 25
+     - Parity and count bits
+   * - ``FAx1``, ``HAxp5``
+     - 1, 1
+     - 25, 25
+     - Count and compare bits
+   * - ``SDFHx1``
+     - 2
+     - 50
+     - A pipeline or state bit, the scan flop of the design
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - 25, 25
+     - A constant input
+   * - ``TIELOx1``, holding the inputs
+     - 6
+     - 150
+     - None, held by the spares
+   * - All
+     - 33
+     - 825
+     -
+
+Every spare is RVT (``_R``), as 95% of the logic cells around it. No spare is
+SLVT, so the SLVT share stays at 0%. A cluster's 27 spares have 59 inputs, and
+each is held low by one of the cluster's own ``TIELOx1`` cells, at most 10
+inputs on each. No input is tied straight to a rail. With every input low,
+each spare output sits at a fixed level and each spare flop's clock stays low,
+so the spares draw leakage alone. Outputs are left open. The spare flops'
+clock, data, scan-in and scan-enable pins are tied like the rest. The spares
+and their ties are ``dont_touch`` in the routed database, so that no later
+repair step resizes or removes them.
+
+Clusters are placed by region. ``spares/plan_clusters.py`` takes the 9,354
+registers (flip-flops and clock gates) of release 1.1 and covers them with
+centres allowed by the floorplan, first greedily and then by moving one
+centre at a time, which took the count from 28 to 25. It aims at 36 um, so
+that the shift of a centre during legalization stays inside the 40 um
+target. A centre keeps 3 um from each macro's 2 um halo, from the 6 um strip
+in front of each bank's pins, and from a 12 um square at each west corner of
+the east units' bank b, where the router's estimate is already at capacity
+(runs ``route-2`` and ``route-3``). It also needs 20 um2 of fill, about four
+times a cluster's area, within 5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Cells
+   * - West band
+     - ``W1`` to ``W4``
+     - 132
+   * - Engine 0's channel
+     - ``U0A``, ``U0B``
+     - 66
+   * - Engine 1's channel
+     - ``U1A`` to ``U1C``
+     - 99
+   * - Engine 2's channel
+     - ``U2A``, ``U2B``
+     - 66
+   * - Engine 3's channel
+     - ``U3A`` to ``U3C``
+     - 99
+   * - Centre band
+     - ``C1`` to ``C6``
+     - 198
+   * - East band
+     - ``E1`` to ``E5``
+     - 165
+   * - Block
+     - 25
+     - 825
+
+The 825 cells are 2.0% of the 41,292 logic cells of release 1.1. The furthest
+register lies 37.0 um from its nearest full cluster (run ``spares-1``).
+Each cluster's cells are placed from ``spares/clusters.txt`` in rows about
+6 um wide around its centre and legalized into free sites, with every cell of
+release 1.1 held in place.
 
 Power grid and layers
 ---------------------

@@ -188,6 +188,99 @@ statements: the LEF's outline and pins must be equal, and on ports outside
 AXI4-Lite no delay or constraint may move by more than 3 ps, no transition by
 more than 5 ps and no capacitance by more than 0.5 fF.
 
+Release 1.2
+-----------
+
+Release 1.2 adds 825 spare cells in 25 clusters to release 1.1 and changes
+nothing else. The function, the outline, the pins, the place of every cell of
+release 1.1, the clock tree and the scan chains are those of release 1.1. The
+spares are placed so that a later fix can be made in the metal layers alone
+(block specification, section Spare cells). ``make spares`` rebuilds release
+1.2 from release 1.1's database, and ``make spares-views`` writes its views
+into ``build/spares/views/`` and checks them as above. The stage and its
+figures are recorded in run ``spares-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - GDS
+     - 825 cells added in free sites, 150 tie nets routed, and 27 nets of
+       release 1.1 routed again where the router moved them aside for the new
+       pins. No cell of release 1.1 moved, and fill changed only in the gaps
+       that the spares took.
+   * - LEF
+     - Unchanged, byte for byte.
+   * - Liberty
+     - Clock-to-output of ``m_par2_data[145]`` is up to 4.3 ps later at SS
+       (1.7 ps at FF), because a new wire runs beside its register's output
+       and adds 0.36 fF. Eight other ports move by more than 0.5 ps and by
+       at most 1.2 ps, no output transition by more than 0.6 ps, and no pin
+       capacitance by more than 0.26 fF.
+   * - Netlist and chains
+     - The netlist gains exactly the 675 spare cells, the 150 tie cells and
+       the 150 tie nets. The chain file is traced again and is unchanged.
+   * - SPEF
+     - Changed with the routing.
+   * - SDC
+     - The port budgets name another reference register, which is picked
+       anew as the register whose clock arrives closest to the mean, and
+       that mean moved by a fraction of a picosecond. The budgets are
+       unchanged.
+
+To move from release 1.1 to release 1.2, you replace the GDS, the Liberty
+models, the netlist, the SPEF and the SDC, and run your timing again. ``make
+spares-release-compare`` holds the two sets of views to the statements
+above: the LEF's outline and pins must be equal, and on every port no delay,
+constraint or transition may move by more than 5 ps and no capacitance by
+more than 0.5 fF. ``make spares-netlist-compare`` checks that the netlist
+gains the spares and their tie cells alone.
+
+Fixes in metal
+--------------
+
+From release 1.2 on, a fix of a few gates can be made without changing the
+chip's base layers, using the spare cells and nothing else. Every cell and
+every fill and tap cell stays where it is, and the fix changes only wires and
+vias. It may change M1 outside the cells' own shapes, V1 and M2 to V6 and
+M7, the block's top signal layer. V0 and the layers below it belong to the
+base layers, and M7's supply straps and M8 and M9 must not change.
+
+A fix takes a spare of the cluster nearest the logic it changes. Within
+40 um of every register lies a cluster with the whole mix (block
+specification, section Spare cells). To use a spare, you cut each input that
+the fix uses from its tie net, route the input and the output to the logic,
+and leave the tie cell in place to hold the rest. A spare flop that a fix
+takes into use must also be joined to the clock tree of its domain and
+linked into a scan chain of that clock, and the chain file traced again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+   * - West band (ingest, sequencer, free list, configuration, AXI4-Lite)
+     - ``W1`` to ``W4``
+   * - Centre band
+     - ``C1`` to ``C6``
+   * - Engine 0's and engine 2's channels
+     - ``U0A``, ``U0B``, ``U2A``, ``U2B``
+   * - Engine 1's and engine 3's channels
+     - ``U1A`` to ``U1C``, ``U3A`` to ``U3C``
+   * - East band
+     - ``E1`` to ``E5``
+
+Every cluster holds two each of ``INVx1``, ``NAND2x1``, ``NOR2x1``,
+``OR2x2`` and ``SDFHx1``, and one each of ``INVx4``, ``BUFx2``, ``BUFx4``,
+``AND2x2``, ``AND3x1``, ``OR3x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``,
+``AO22x1``, ``AOI22x1``, ``XOR2x2``, ``XNOR2x2``, ``FAx1``, ``HAxp5``,
+``TIEHIx1`` and ``TIELOx1``, all RVT. The spares are named
+``spare_CLUSTER_CELL_N`` and their tie cells ``spare_CLUSTER_hold_N``, and
+``build/spares/pnr/reports/spares_changes.rpt`` lists each with its place.
+The spares and tie cells are ``dont_touch`` in the routed database, so a
+repair step run on it leaves them alone.
+
 Pins
 ----
 
@@ -435,7 +528,11 @@ The macros' share is the specification's figure at every corner, because the
 macros have a typical view alone, so every figure in the Block column is an
 estimate. These figures belong to release 1.0. Release 1.1 reads 81.097 mW in
 sign-off, 0.01 mW above release 1.0 (run ``signoff-9``), so its standard
-cells take 18.2 mW at TT and its budget is the same 55.4 mW.
+cells take 18.2 mW at TT and its budget is the same 55.4 mW. Release 1.2
+reads 81.098 mW (run ``signoff-10``). Its 825 spare and tie cells have
+constant inputs and add 0.09 uW of leakage at TT, and the coupling of their
+wires adds under 1 uW, so the budget and the SS and FF figures stay as
+above.
 
 Clocks
 ------

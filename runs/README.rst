@@ -259,3 +259,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,724
      - `release-1.1.rst <release-1.1.rst>`_
+   * - ``spares-1``
+     - scripts of ``ad1d7ae``
+     - Release 1.2: 825 spare and tie cells in 25 clusters on release 1.1's routed database, 150 tie nets routed, none moved; reach 37.0 um at worst
+     - +69.6
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `spares-1.rst <spares-1.rst>`_

@@ -89,11 +89,26 @@ def main():
     if changed:
         old = components(changed[0])
         new = components(changed[1])
-        cells = [new[name] for name in set(new) - set(old) if not name.startswith("FILLER")]
-        cells += [old[name] for name in set(old) - set(new) if not name.startswith("FILLER")]
-        inside = [cell for cell in cells if any(box.left <= cell[0] <= box.right and box.bottom <= cell[1] <= box.top
-                                                for box in boxes)]
-        print("drc_windows: %d cells added or removed, %d of them in a drawn window" % (len(cells), len(inside)))
+        added = [name for name in set(new) - set(old) if not name.startswith("FILLER")]
+        cells = [(name, new[name]) for name in added]
+        cells += [(name, old[name]) for name in set(old) - set(new) if not name.startswith("FILLER")]
+        drawn = {name for name, cell in cells
+                 if any(box.left <= cell[0] <= box.right and box.bottom <= cell[1] <= box.top for box in boxes)}
+        print("drc_windows: %d cells added or removed, %d of them in a drawn window" % (len(cells), len(drawn)))
+
+        # Report spare clusters by name, with the clusters that no window holds a cell of
+        clusters = {}
+        for name in added:
+            match = re.match(r"spare_([A-Z0-9]+)_", name)
+            if match:
+                clusters.setdefault(match.group(1), []).append(name in drawn)
+        if clusters:
+            missed = sorted(cluster for cluster, seen in clusters.items() if not any(seen))
+            for cluster in sorted(clusters):
+                print("drc_windows: cluster %-4s %2d of %2d cells in a drawn window"
+                      % (cluster, sum(clusters[cluster]), len(clusters[cluster])))
+            print("drc_windows: %d of %d spare clusters with a cell in a drawn window; none drawn: %s"
+                  % (len(clusters) - len(missed), len(clusters), " ".join(missed) if missed else "-"))
 
 
 if __name__ == "__main__":
