@@ -500,7 +500,20 @@ that the command does not judge:
        its ingest pins on the receive side (integration notes, Placing the
        block)
      - ``make orientation-check``
+   * - Release 1.2: every register within 40 um of a cluster with the whole
+       spare mix, every spare input held by its cluster's tie cells, at most
+       10 on each (block specification, Spare cells)
+     - ``make spares-reach``
+   * - Release 1.2: the netlist view is release 1.1's with the spares and
+       their tie cells added, and nothing else
+     - ``make spares-netlist-compare``
 
 Each was seen to fail on a bad input, as the run records and the sections above
 describe; the orientation check fails on the two bad inputs of
-``make orientation-check-bad`` (run record ``release-1.0``).
+``make orientation-check-bad`` (run record ``release-1.0``), the reach check
+on a DEF without cluster ``C3`` and one without ``W3``'s full adder (``make
+spares-reach-bad``), and the netlist comparison on a renamed spare and on an
+old input moved to a tie net (``make spares-netlist-compare-bad``, run record
+``spares-1``). On release 1.2, the scan shift and floorplan checks leave the
+unused spare flops out of the chain checks by name (``spare_*``), and both
+fail on release 1.2 without that pattern.
