@@ -16,6 +16,7 @@ VIEWS_CHAINS ?= build/pnr/results/scan_chains.txt
 VIEWS_ESTIMATE ?= 0
 VIEWS_DIR ?= build/views
 VIEWS_VT ?= LVT RVT
+VIEWS_UNCHAINED ?=
 
 # Kit files
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -225,7 +226,7 @@ views-check-netlist: | $(VIEWS_LOGS)
 	@for mode in func shift; do \
 	  VIEWS_TOP=$(TOP) VIEWS_SLOW_LIBS="$(call views_libs,SS)" VIEWS_FAST_LIBS="$(call views_libs,FF)" \
 	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SDC=$(VIEWS_DIR)/$(TOP)_$$mode.sdc \
-	    VIEWS_SCAN_CHAINS=$(VIEWS_CHECK_CHAINS) VIEWS_RAMS="$(VIEWS_RAMS)" \
+	    VIEWS_SCAN_CHAINS=$(VIEWS_CHECK_CHAINS) VIEWS_RAMS="$(VIEWS_RAMS)" VIEWS_UNCHAINED='$(VIEWS_UNCHAINED)' \
 	    $(VIEWS_STA) -no_init -exit scripts/views/check_netlist.tcl $(call views_check,check_netlist_$$mode); \
 	done
 
