@@ -291,7 +291,8 @@ SPARES_FINAL_DEF := build/spares/pnr/final/6_final.def
 SPARES_FINAL_NETLIST := build/spares/pnr/results/6_final.v
 SPARES_FINAL_CHAINS := build/spares/pnr/results/scan_chains.txt
 SPARES_VIEWS_ARGS = VIEWS_ODB=build/spares/pnr/results/6_final.odb VIEWS_DIR=$(SPARES_VIEWS_DIR) \
-	VIEWS_CHAINS=$(SPARES_FINAL_CHAINS) RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_SYNTHESIS=1
+	VIEWS_CHAINS=$(SPARES_FINAL_CHAINS) RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) ECO_SYNTHESIS=1 \
+	VIEWS_UNCHAINED='spare_*' SCAN_UNCHAINED='spare_*'
 .PHONY: spares-plan spares-views spares-own-checks
 
 spares-plan: $(ECO_FINAL_DEF)

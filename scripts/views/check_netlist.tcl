@@ -61,11 +61,26 @@ foreach chain [array names expected] {
     lappend faults "chain $chain: $found($chain) flops, against a length of $expected($chain)"
   }
 }
+# Count the registers, leaving out flops that stay out of the chains by name
 set registers 0
+set unchained 0
+set unchained_patterns [expr {[info exists ::env(VIEWS_UNCHAINED)] ? $::env(VIEWS_UNCHAINED) : ""}]
 foreach cell [all_registers -edge_triggered -cells] {
-  if {[get_property $cell ref_name] ni $::env(VIEWS_RAMS)} {
+  if {[get_property $cell ref_name] in $::env(VIEWS_RAMS)} continue
+  set matched 0
+  foreach pattern $unchained_patterns {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set matched 1
+    }
+  }
+  if {$matched} {
+    incr unchained
+  } else {
     incr registers
   }
+}
+if {$unchained_patterns ne ""} {
+  puts "views: $unchained flops matching $unchained_patterns left out of the chains"
 }
 set shown [expr {[llength $faults] ? ": [join [lrange $faults 0 4] {; }]" : ""}]
 check [expr {[llength $faults] == 0}] "$chains scan chains of $flops flops match the netlist ([llength $faults] faults$shown)"
