@@ -250,7 +250,7 @@ views-check-equiv: | $(VIEWS_LOGS) $(VIEWS_WORK)
 # Chains traced through the netlist, and shifted through it in the simulator
 views-check-chains: | $(VIEWS_LOGS)
 	@python3 scripts/views/check_chains.py --netlist $(VIEWS_CHECK_NETLIST) --chains $(VIEWS_CHECK_CHAINS) \
-	  $(call views_check,check_chains)
+	  $(foreach pattern,$(VIEWS_UNCHAINED),--unchained '$(pattern)') $(call views_check,check_chains)
 
 views-check-shift: $(CELL_MODELS) | $(VIEWS_LOGS) $(VIEWS_WORK)
 	@$(call scan_shift,$(VIEWS_CHECK_NETLIST),$(VIEWS_CHECK_CHAINS),$(VIEWS_WORK)/scan) \
