@@ -1,6 +1,7 @@
 # Scan chains traced through the netlist against the chain file
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -9,6 +10,8 @@ from netlist import Netlist
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
+parser.add_argument("--unchained", action="append", default=[],
+                    help="name pattern of scan flops that stay out of the chains")
 args = parser.parse_args()
 
 CHAIN = re.compile(r"^chain (\d+) clock (\S+) edge (\S+) length (\d+) scan_in (\S+) scan_out (\S+)$")
@@ -103,7 +106,12 @@ for chain in chains:
     failures += 0 if ok else 1
 
 # Every scan flop of the netlist is in a chain
-scan_flops = sum(1 for cell, pins in netlist.instances.values() if "SI" in pins)
+scan_names = [name for name, (cell, pins) in netlist.instances.items() if "SI" in pins]
+left_out = [name for name in scan_names
+            if any(fnmatch.fnmatchcase(name.lstrip("\\").rstrip(), pattern) for pattern in args.unchained)]
+if args.unchained:
+    print(f"views: {len(left_out)} scan flops matching {' '.join(args.unchained)} left out of the chains")
+scan_flops = len(scan_names) - len(left_out)
 ok = traced_flops == scan_flops
 print(f"{'pass' if ok else 'FAIL'}: the chains hold {traced_flops} of the netlist's {scan_flops} scan flops")
 failures += 0 if ok else 1
