@@ -269,3 +269,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,811
      - `spares-1.rst <spares-1.rst>`_
+   * - ``signoff-10``
+     - ``ad1d7ae``, layout of ``spares-1``
+     - ``signoff run`` on release 1.2's configuration with its figures recorded: SIGNOFF PASS
+     - +69.6
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `signoff-10.rst <signoff-10.rst>`_

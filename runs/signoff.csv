@@ -31,3 +31,19 @@ ardmore_ecs_eco,setup_slack_ns,0.069775
 ardmore_ecs_eco,synth_cells,32686
 ardmore_ecs_eco,timed_endpoints,53924
 ardmore_ecs_eco,wire_length_um,636780
+ardmore_ecs_spares,bench_data_latency_cycles,3
+ardmore_ecs_spares,bench_ingest_beats_per_cycle,0.9878
+ardmore_ecs_spares,bench_parity_latency_cycles,5
+ardmore_ecs_spares,cell_area_um2,6764.93
+ardmore_ecs_spares,core_area_um2,57578.3
+ardmore_ecs_spares,die_area_um2,58658.5
+ardmore_ecs_spares,excepted_endpoints,8
+ardmore_ecs_spares,exceptions,5
+ardmore_ecs_spares,hold_slack_ns,0.0098
+ardmore_ecs_spares,max_delays_ns,1
+ardmore_ecs_spares,period_ns,1
+ardmore_ecs_spares,power_mw,81.0982
+ardmore_ecs_spares,setup_slack_ns,0.069634
+ardmore_ecs_spares,synth_cells,32686
+ardmore_ecs_spares,timed_endpoints,53924
+ardmore_ecs_spares,wire_length_um,637396
