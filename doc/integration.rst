@@ -526,13 +526,32 @@ sign-off's own. The SS and FF figures may be high by about as much.
 
 The macros' share is the specification's figure at every corner, because the
 macros have a typical view alone, so every figure in the Block column is an
-estimate. These figures belong to release 1.0. Release 1.1 reads 81.097 mW in
-sign-off, 0.01 mW above release 1.0 (run ``signoff-9``), so its standard
-cells take 18.2 mW at TT and its budget is the same 55.4 mW. Release 1.2
-reads 81.098 mW (run ``signoff-10``). Its 825 spare and tie cells have
-constant inputs and add 0.09 uW of leakage at TT, and the coupling of their
-wires adds under 1 uW, so the budget and the SS and FF figures stay as
-above.
+estimate. These figures belong to release 1.0, and the later releases change
+them by 0.01 mW at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off's total at TT
+     - Change in the standard cells
+     - Budget at TT
+   * - 1.0
+     - 81.087 mW (``signoff-7``)
+     -
+     - 55.4 mW
+   * - 1.1
+     - 81.097 mW (``signoff-9``)
+     - +0.01 mW, the ECO's 303 net cells
+     - 55.4 mW
+   * - 1.2
+     - 81.098 mW (``signoff-10``)
+     - +0.001 mW, of which the leakage of the 825 spare and tie cells is
+       0.09 uW, and the rest the coupling of their wires
+     - 55.4 mW
+
+The spares' inputs are constant, so they draw leakage alone, and the SS and FF
+figures above stay as they are.
 
 Clocks
 ------
