@@ -279,3 +279,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,811
      - `signoff-10.rst <signoff-10.rst>`_
+   * - ``release-1.2``
+     - ``9eccdb2`` (tag ``v1.2``)
+     - ``make signoff SPARES_SIGNOFF_ARGS=--release`` from a clean checkout: releases 1.0, 1.1 and 1.2 SIGNOFF PASS, release 1.2 with nothing open, own checks pass on all three; DRC on six further seeds
+     - +69.6
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `release-1.2.rst <release-1.2.rst>`_

@@ -15,47 +15,57 @@ integration notes for the chip team.
 
 ## Status
 
-Two releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
+Three releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
 (run `release-1.0`). Release 1.1 adds one function, a write that clears the
 error counters `HDR_ERRORS` and `TLAST_ERRORS`, made as an ECO on the routed
 database of release 1.0: commit `6c83274`, tagged `v1.1` (run
-`release-1.1`). The RTL, testbench, constraints and layout scripts of release
+`release-1.1`). Release 1.2 adds 825 spare and tie cells in 25 clusters to
+release 1.1's routed layout and changes nothing else, so that a later fix can
+be made in the metal layers alone: commit `9eccdb2`, tagged `v1.2` (run
+`release-1.2`). The RTL, testbench, constraints and layout scripts of release
 1.0 are unchanged. Release 1.1's changes to the RTL, the bench and the
 reference model are patches in `eco/`, which `make` applies to a copy, and the
-ECO is a script on release 1.0's database (run `eco-1`).
+ECO is a script on release 1.0's database (run `eco-1`). Release 1.2 is a
+script on release 1.1's database (`spares/`, run `spares-1`).
 
-From a clean checkout of `6c83274`, `make signoff` rebuilt release 1.0
-and signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
-layout and signed it off under `signoff/ardmore_ecs_eco.toml`, which includes
-the same locked limits and adds a frozen table and the ECO's own goals. Both
-gave SIGNOFF PASS, release 1.1 with `--release`, and every own check passed on
-both layouts (run `release-1.1`). The figures below come from the runs in the
-last column, and every run is listed in [runs/README.rst](runs/README.rst).
-The hand-off, what changed between the releases and what the chip team must
-know are in the integration notes (`doc/integration.rst`).
+From a clean checkout of `9eccdb2`, `make signoff` rebuilt release 1.0 and
+signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
+layout and signed it off under `signoff/ardmore_ecs_eco.toml`, then added the
+spares and signed release 1.2 off under `signoff/ardmore_ecs_spares.toml`.
+The last two include the same locked limits and add a frozen table and their
+own goals. All three gave SIGNOFF PASS, release 1.2 with `--release`, and
+every own check passed on all three layouts (run `release-1.2`). The figures
+below come from the runs in the last column, and every run is listed in
+[runs/README.rst](runs/README.rst). The hand-off, what changed between the
+releases, how a fix in metal is made and what the chip team must know are in
+the integration notes (`doc/integration.rst`).
 
-| Target | Specification | Release 1.0 | Release 1.1 | Runs |
-| --- | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | `release-1.0`, `release-1.1` |
-| Hold at SS and FF | met | +9.34 ps | +9.80 ps | `release-1.0`, `release-1.1` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | `release-1.0`, `release-1.1` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | `release-1.0`, `release-1.1` |
-| Data latency | at most 5 cycles | 3 | 3 | `release-1.0`, `release-1.1` |
-| Parity latency | at most 7 cycles | 5 | 5 | `release-1.0`, `release-1.1` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0`, `release-1.1` |
-| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | `power-1`, `release-1.1` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | `release-1.0`, `release-1.1` |
-| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | `release-1.0`, `release-1.1` |
-| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | `route-3`, `eco-1` |
-| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | `release-1.1` |
-| Frozen from release 1.0 | ports, pins, pin order, outline, placement, clock tree | | all kept; 105 removed gates excepted | `release-1.1` |
-| Utilization at start | 52% | 51.5% after placement | unchanged | `route-3` |
-| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | `route-3`, `eco-1` |
-| SLVT share | at most 32% | 0% | 0% | `release-1.0`, `release-1.1` |
-| Layers | M1 to M7, grid ending on M7 | as specified | as specified | `release-1.0`, `release-1.1` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | `release-1.0`, `release-1.1` |
-| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | `release-1.0`, `release-1.1`, `signoff-9` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0`, `release-1.1` |
+![Release 1.2: the 25 spare clusters and their 40 um reach](runs/images/spares.png)
+
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Runs |
+| --- | --- | --- | --- | --- | --- |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | `release-1.0`, `release-1.1`, `release-1.2` |
+| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | `release-1.0`, `release-1.1`, `release-1.2` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | `release-1.0`, `release-1.1`, `release-1.2` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | `release-1.0`, `release-1.1`, `release-1.2` |
+| Data latency | at most 5 cycles | 3 | 3 | 3 | `release-1.0`, `release-1.1`, `release-1.2` |
+| Parity latency | at most 7 cycles | 5 | 5 | 5 | `release-1.0`, `release-1.1`, `release-1.2` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0`, `release-1.1`, `release-1.2` |
+| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | `power-1`, `release-1.1`, `signoff-10` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | `release-1.0`, `release-1.1`, `release-1.2` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | `release-1.0`, `release-1.1` |
+| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | `route-3`, `eco-1`, `spares-1` |
+| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | `release-1.1` |
+| Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | `release-1.2` |
+| Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | `spares-1` |
+| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | `release-1.1`, `release-1.2` |
+| Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | `route-3`, `release-1.2` |
+| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | `route-3`, `eco-1`, `spares-1` |
+| SLVT share | at most 32% | 0% | 0% | 0% | `release-1.0`, `release-1.1`, `release-1.2` |
+| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | `release-1.0`, `release-1.1`, `release-1.2` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0`, `release-1.1`, `release-1.2` |
+| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0`, `release-1.1`, `release-1.2` |
 
 ### Closed, open and weak
 
@@ -77,11 +87,19 @@ its sign-off configuration with the frozen table and the ECO's goals, its
 views and their comparison with release 1.0's (`make release-compare`), and
 its release run (`release-1.1`).
 
-What stays open or weak, in both releases unless stated:
+Closed for release 1.2: the spare mix, clusters and tie-off derived in the
+block specification (section Spare cells), the scripted stage on release 1.1's
+routed database with its record (`spares-1`), its sign-off configuration with
+the frozen table (netlist included) and its goals, the reach check from the
+final DEF, its views compared with release 1.1's (`make
+spares-release-compare`, `make spares-netlist-compare`), the integration
+notes on fixes in metal, and its release run (`release-1.2`).
+
+What stays open or weak, in every release unless stated:
 
 - Setup has about +70 ps at SS, on the sequencer's path into the seal queue's
   occupancy counter, a chain of eight gates that no repair shortened. Hold has
-  +9.34 ps (release 1.0) and +9.80 ps (release 1.1) at FF.
+  +9.34 ps (release 1.0) and +9.80 ps (releases 1.1 and 1.2) at FF.
 - Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
   616), the same windows in every run unless `--seed` draws others. With five
   further draws (`make drc-seeds`), six runs took 304 of the 616 windows of
@@ -89,7 +107,11 @@ What stays open or weak, in both releases unless stated:
   the default draw and two further seeds passed and took 234 windows
   together, which hold 374 of the 513 cells that the ECO added or removed; the
   other 139 lie in windows that no draw took, where only the router's own
-  check ran (run `release-1.1`). No metal fill is inserted, and the kit's
+  check ran (run `release-1.1`). For release 1.2, the default draw and six
+  further seeds (2 to 7) passed and took 323 windows together, which hold 650
+  of the 825 spare and tie cells and cells of 23 of the 25 clusters; no draw
+  took a cell of `U1A` or `W4`, where only the router's own check ran (run
+  `release-1.2`). No metal fill is inserted, and the kit's
   design-rule deck has no density rule.
 - The SRAM macros have a typical timing view alone, so every figure on their
   paths, the power and the IR drop are estimates (integration notes, sections
@@ -107,6 +129,14 @@ What stays open or weak, in both releases unless stated:
   change, so the timing models of eight ports outside AXI4-Lite (scan ports and
   two ingest data bits) move by up to 2.8 ps, and one output transition by
   3.5 ps (integration notes, section Release 1.1).
+- Release 1.2's tie wires add coupling beside a few nets, so the clock-to-output
+  of `m_par2_data[145]` is 4.3 ps later at SS and eight other ports move by up
+  to 1.2 ps (integration notes, section Release 1.2). The router also moved 27
+  nets of release 1.1 aside for the new pins, which the stage did not prevent.
+- Sign-off counts the 50 spare flops as changes of the clock tree and not as
+  added cells, so release 1.2's goal on cells added is 775, the specification's
+  825 less the flops; the stage's report and `make spares-netlist-compare`
+  count all 825.
 - Release 1.1's bench does not test a clear whose response a `cfg_rst_n`
   pulse alone drops, which the interface specification lets take effect once
   or not at all.
@@ -147,7 +177,11 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make eco` | The ECO on release 1.0's routed database: DEF and GDS in `build/eco/pnr/final/`, the record of its changes in `build/eco/pnr/reports/eco_changes.rpt` |
 | `make eco-views`, `make eco-own-checks` | Release 1.1's hand-off views in `build/eco/views/`, and the project's own checks on its layout |
 | `make release-compare`, `make release-compare-bad` | Release 1.1's views against release 1.0's, and the check on two bad inputs |
-| `make signoff` | Everything from a clean checkout to GDS and the views of both releases, then `signoff run` and the project's own checks for each (`SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0 and of release 1.1) |
+| `make spares` | Release 1.2's spare clusters on release 1.1's routed database: DEF and GDS in `build/spares/pnr/final/`, the record of its changes in `build/spares/pnr/reports/spares_changes.rpt`; `make spares-plan` writes `spares/clusters.txt` again |
+| `make spares-views`, `make spares-own-checks`, `make spares-image` | Release 1.2's hand-off views in `build/spares/views/`, the project's own checks on its layout, and the picture of its clusters |
+| `make spares-reach`, `make spares-reach-bad` | Every register within 40 um of a full cluster, every spare input tied, and the check on two bad inputs |
+| `make spares-release-compare`, `make spares-netlist-compare`, `make spares-netlist-compare-bad` | Release 1.2's views against release 1.1's, and the netlist comparison on two bad inputs |
+| `make signoff` | Everything from a clean checkout to GDS and the views of the three releases, then `signoff run` and the project's own checks for each (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `SPARES_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0, 1.1 and 1.2) |
 | `make ci` | The CI steps below |
 
 The test command that CI runs is `bash .ci/run`. For release 1.0 it runs the
@@ -161,4 +195,8 @@ the patched reference model's tests and `signoff run
 signoff/ardmore_ecs_eco.toml --only lock,design,bench,coverage,mutants` on the
 patched copy. The ECO's layout is not built in CI, since its netlist is release
 1.0's with the new cones, whose equivalence sign-off proves in `make signoff`.
-CI ends with a line `N passed, N failed`.
+For release 1.2 it runs `signoff run signoff/ardmore_ecs_spares.toml --only
+lock,design`, which compares the locked files and checks the design that the
+configuration names. Release 1.2 changes no RTL, so its bench, coverage and
+mutants are release 1.1's, and its layout is built and signed off only in
+`make signoff`. CI ends with a line `N passed, N failed`.
