@@ -224,6 +224,56 @@ eco-reset-random: $(ECO_STAMP)
 eco-reset-x: $(ECO_STAMP)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) reset-x
 
+# Release 1.3: release 1.1's patches and then those in metal/ applied to a copy of the sources, built and tested
+# with this Makefile in the copy's own build folder, as for release 1.1
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard metal/*.patch))
+METAL_STAMP := build/metal/src.patched
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(sort $(wildcard rtl/*.sv)))
+METAL_SYNTH_DIR := build/metal/synth
+METAL_NETLIST := $(METAL_SYNTH_DIR)/$(TOP).v
+.PHONY: metal-src metal-model-test metal-lint metal-synth metal-bench metal-sim metal-reset-x
+
+metal-src: $(METAL_STAMP)
+
+$(METAL_STAMP): $(METAL_PATCHES) $(shell find $(filter-out Makefile design.json,$(ECO_COPIED)) -type f) Makefile design.json
+	rm -rf $(METAL_SRC).new
+	mkdir -p $(METAL_SRC).new $(METAL_SRC)
+	cp -r $(ECO_COPIED) $(METAL_SRC).new/
+	@for patch in $(METAL_PATCHES); do \
+	  echo "metal-src: applying $$patch"; \
+	  patch -p1 -d $(METAL_SRC).new --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude /build $(METAL_SRC).new/ $(METAL_SRC)/
+	rm -rf $(METAL_SRC).new
+	touch $@
+
+$(METAL_RTL): $(METAL_STAMP) ;
+
+metal-model-test: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) model-test
+
+metal-lint: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) lint
+
+# Synthesize the patched RTL, in a make of its own that sets METAL_SYNTHESIS
+metal-synth: $(METAL_NETLIST)
+
+ifndef METAL_SYNTHESIS
+$(METAL_NETLIST): $(METAL_RTL)
+	$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 METAL_SYNTHESIS=1 RTL_FILES="$(METAL_RTL)" \
+	  SYNTH_DIR=$(METAL_SYNTH_DIR)
+endif
+
+metal-bench: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) bench bench-n2
+
+metal-sim: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) sim sim-n2
+
+metal-reset-x: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) reset-x
+
 # Release 1.1 layout: hand-off views and the project's own checks on the ECO's database
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 ECO_CHECK_DIR := build/eco/checks
@@ -394,3 +444,123 @@ spares-image: $(SPARES_FINAL_DEF) spares/clusters.txt
 	cat build/spares/logs/spare_picture.log
 	magick build/spares/images/spares.png -resize 800x -colors 256 build/spares/images/spares_small.png
 	cp build/spares/images/spares_small.png runs/images/spares.png
+
+# Release 1.3: the free-list low flag made in metal on release 1.2's layout, with the spares of metal/patch.txt,
+# its hand-off views and the project's own checks
+METAL_SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
+METAL_CHECK_DIR := build/metal/checks
+METAL_VIEWS_DIR := build/metal/views
+METAL_FINAL_DEF := build/metal/pnr/final/6_final.def
+METAL_FINAL_NETLIST := build/metal/pnr/results/6_final.v
+METAL_FINAL_CHAINS := build/metal/pnr/results/scan_chains.txt
+METAL_VIEWS_ARGS = VIEWS_ODB=build/metal/pnr/results/6_final.odb VIEWS_DIR=$(METAL_VIEWS_DIR) \
+	VIEWS_CHAINS=$(METAL_FINAL_CHAINS) RTL_FILES="$(METAL_RTL)" SYNTH_DIR=$(METAL_SYNTH_DIR) ECO_SYNTHESIS=1 \
+	METAL_SYNTHESIS=1 VIEWS_UNCHAINED='spare_*' SCAN_UNCHAINED='spare_*'
+.PHONY: metal-views metal-own-checks
+
+metal-views: metal
+	$(MAKE) --no-print-directory views $(METAL_VIEWS_ARGS)
+
+metal-own-checks: metal
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL_FINAL_NETLIST) SCAN_CHAINS=$(METAL_FINAL_CHAINS) \
+	  SCAN_UNCHAINED='spare_*' CHECK_DIR=$(METAL_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(METAL_RTL)" RESET_SYNTH_NETLIST=$(METAL_NETLIST) \
+	  RESET_PLACED_NETLIST=$(METAL_FINAL_NETLIST) CHECK_DIR=$(METAL_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(METAL_FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
+	  FLOORPLAN_CHAINS=$(METAL_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
+	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(METAL_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory metal-reach || failed=1; \
+	$(MAKE) --no-print-directory metal-routes || failed=1; \
+	$(MAKE) --no-print-directory metal-release-compare || failed=1; \
+	$(MAKE) --no-print-directory metal-netlist-compare || failed=1; \
+	echo "release 1.3 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
+
+# Release 1.3: every register still within reach of a cluster with one unused spare of every kind, with the
+# spares that the patch took counted as gone
+METAL_BAD := build/checks/metal_bad
+METAL_REACH = $(SPARES_REACH) --after-fix
+.PHONY: metal-reach metal-reach-bad metal-routes metal-routes-bad metal-netlist-compare metal-netlist-compare-bad
+.PHONY: metal-release-compare
+metal-reach:
+	$(METAL_REACH) $(METAL_FINAL_DEF)
+
+# The check seen to fail: cluster W3's only AND3 taken as well, which leaves 331 registers without a cluster
+# that holds the whole mix within reach
+metal-reach-bad:
+	rm -rf $(METAL_BAD)/reach
+	mkdir -p $(METAL_BAD)/reach
+	python3 scripts/drop_cluster.py $(METAL_FINAL_DEF) W3 $(METAL_BAD)/reach/no_kind.def --kind AND3x1
+	@if $(METAL_REACH) $(METAL_BAD)/reach/no_kind.def > $(METAL_BAD)/reach/no_kind.log 2>&1; then \
+	  echo "metal-reach-bad: the no_kind case passed, but should have failed"; exit 1; \
+	fi
+	@grep '^FAIL' $(METAL_BAD)/reach/no_kind.log
+	@grep -q '^FAIL: cluster W3 has no unused AND3x1' $(METAL_BAD)/reach/no_kind.log || \
+	  { echo "metal-reach-bad: the no_kind case failed, but not on W3's mix"; exit 1; }
+	@grep -q '^FAIL: [0-9]* registers are farther' $(METAL_BAD)/reach/no_kind.log || \
+	  { echo "metal-reach-bad: the no_kind case failed, but not on the reach"; exit 1; }
+	@echo "metal-reach-bad: the bad input failed, as it should"
+
+# Release 1.3's routing against release 1.2's: no cell, pin or supply wire changed, shapes only on the layers
+# that the integration notes allow (section Fixes in metal), and at most as many nets moved aside as the sign-off
+# goal allows beyond the 9 changed nets
+METAL_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
+METAL_MAX_MOVED ?= 3
+METAL_ROUTES = python3 scripts/compare_routes.py --lef $(PNR_LEF_DIR)/asap7_tech_1x_201209.lef \
+	--layers $(METAL_LAYERS) --max-moved $(METAL_MAX_MOVED)
+metal-routes:
+	$(METAL_ROUTES) $(SPARES_FINAL_DEF) $(METAL_FINAL_DEF)
+
+# Each part of the check seen to fail: the allowed layers without M2, and a fill cell moved by one site
+metal-routes-bad:
+	rm -rf $(METAL_BAD)/routes
+	mkdir -p $(METAL_BAD)/routes
+	@if $(METAL_ROUTES:$(METAL_LAYERS)=$(subst M2$(comma),,$(METAL_LAYERS))) $(SPARES_FINAL_DEF) $(METAL_FINAL_DEF) \
+	    > $(METAL_BAD)/routes/layers.log 2>&1; then \
+	  echo "metal-routes-bad: the layers case passed, but should have failed"; exit 1; \
+	fi
+	@grep '^FAIL: shapes changed on layers outside' $(METAL_BAD)/routes/layers.log || \
+	  { echo "metal-routes-bad: the layers case failed, but not on M2"; exit 1; }
+	awk 'done == 0 && /^ *- FILLER/ { sub(/\( [0-9]+ /, "( 54 "); done = 1 } { print }' $(METAL_FINAL_DEF) \
+	  > $(METAL_BAD)/routes/fill.def
+	@if $(METAL_ROUTES) $(SPARES_FINAL_DEF) $(METAL_BAD)/routes/fill.def > $(METAL_BAD)/routes/fill.log 2>&1; then \
+	  echo "metal-routes-bad: the fill case passed, but should have failed"; exit 1; \
+	fi
+	@grep '^FAIL: the COMPONENTS sections differ' $(METAL_BAD)/routes/fill.log || \
+	  { echo "metal-routes-bad: the fill case failed, but not on the cells"; exit 1; }
+	@echo "metal-routes-bad: both bad inputs failed, as they should"
+
+# Views of release 1.3 against those of release 1.2: the abstract must stay, and the patch may move a port's
+# timing only by the coupling of its wires (integration notes, section Release 1.3)
+metal-release-compare:
+	$(SPARES_RELEASE_COMPARE) --old $(SPARES_VIEWS_DIR) --new $(METAL_VIEWS_DIR)
+
+# Release 1.3's netlist view against release 1.2's: the same instances, and only the pins that the patch names
+# on other nets
+METAL_NETLIST_COMPARE = python3 scripts/compare_netlists.py --patch metal/patch.txt
+metal-netlist-compare:
+	$(METAL_NETLIST_COMPARE) $(SPARES_VIEWS_DIR)/$(TOP).v $(METAL_VIEWS_DIR)/$(TOP).v
+
+# Each part of the check seen to fail: an old cell's input moved to a patch net, and a spare input that the
+# patch names left on its hold net
+metal-netlist-compare-bad:
+	rm -rf $(METAL_BAD)/netlist
+	mkdir -p $(METAL_BAD)/netlist
+	python3 scripts/edit_netlist.py $(METAL_VIEWS_DIR)/$(TOP).v $(METAL_BAD)/netlist/moved.v \
+	  --move _05755_ A free_low_read
+	python3 scripts/edit_netlist.py $(METAL_VIEWS_DIR)/$(TOP).v $(METAL_BAD)/netlist/held.v \
+	  --move spare_W3_OR2x2_2 B spare_W3_hold_net_2
+	@for case in moved held; do \
+	  if $(METAL_NETLIST_COMPARE) $(SPARES_VIEWS_DIR)/$(TOP).v $(METAL_BAD)/netlist/$$case.v \
+	      > $(METAL_BAD)/netlist/$$case.log 2>&1; then \
+	    echo "metal-netlist-compare-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(METAL_BAD)/netlist/$$case.log; \
+	done
+	@grep -q "^FAIL: old instances' pins moved" $(METAL_BAD)/netlist/moved.log || \
+	  { echo "metal-netlist-compare-bad: the moved case failed, but not on the moved pin"; exit 1; }
+	@grep -q "^FAIL: pins that the patch names" $(METAL_BAD)/netlist/held.log || \
+	  { echo "metal-netlist-compare-bad: the held case failed, but not on the patch's pin"; exit 1; }
+	@echo "metal-netlist-compare-bad: both bad inputs failed, as they should"

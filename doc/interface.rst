@@ -413,10 +413,11 @@ access to an unmapped address and every refusal below end with SLVERR
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x2
+     - 0x2 up to 1.2, 0xA from 1.3
      - ``[0]`` current table select, ``[1]`` free list empty, ``[2]`` free
-       list full, ``[5:4]`` tables in use by open segments (bit t for table t),
-       ``[15:8]`` open bit of each stream
+       list full, ``[3]`` ``FREE_LOW``, fewer than 8 bases in the free list
+       (from 1.3, 0 before), ``[5:4]`` tables in use by open segments (bit t
+       for table t), ``[15:8]`` open bit of each stream
    * - 0x00C
      - ``TABLE_SELECT``
      - RW
@@ -503,6 +504,30 @@ counted at edge E + 1. A count at edge H + 1 or later is kept, so an error
 counted at the clear's own edge makes the counter read 1, even when the
 counter was saturated. A count at edge H or earlier is cleared with the rest.
 No error is lost or counted twice.
+
+Free-list low flag
+------------------
+
+Release 1.3 adds ``FREE_LOW`` in ``STATUS[3]``, so that software can tell
+from ``STATUS`` alone when to refill the free list. The bit is 1 while the
+free list holds fewer than 8 bases, one for each stream, and 0 while it holds
+8 to 32. At fewer than 8, a round of segment opens by every stream can find
+the list empty and stall ingest until a ``FREE_PUSH`` arrives.
+
+``FREE_LOW`` is read in the same way as bits 1 and 2. All three come from the
+same free-list count in the same cycle, which is the count that a read of
+``FREE_COUNT`` in that cycle would return. A read of ``STATUS`` in the cycle
+in which a push or a segment open takes the count across 8 returns bits 1 to 3
+either all from the count before that cycle or all from the count after it,
+as for bits 1 and 2 in the earlier releases. The read latency, the response
+and every other bit are unchanged.
+
+After a core reset the list is empty, so ``STATUS`` resets to 0xA (``[1]``
+and ``[3]`` set) from release 1.3, where earlier releases reset it to 0x2.
+Software written for release 1.2 or earlier reads bit 3 as reserved and is
+not affected. Software that relies on ``FREE_LOW`` should check the release
+first, for example by a read of ``STATUS`` right after a core reset, which
+returns 0xA from release 1.3 and 0x2 before.
 
 When requests meet
 ------------------

@@ -278,6 +278,9 @@ def main():
     parser.add_argument("--reach", type=float, default=40.0, help="reach in um (default 40)")
     parser.add_argument("--tie-inputs", type=int, default=10, help="inputs one hold tie may drive (default 10)")
     parser.add_argument("--lef", action="append", default=[], help="cell LEF for pin directions (repeatable)")
+    parser.add_argument("--after-fix", action="store_true",
+                        help="count spares in use as gone, and take a cluster with one unused spare of every kind "
+                             "as holding the whole mix")
     args = parser.parse_args()
 
     # Run the check, then report every failure; a check that cannot run fails
@@ -340,55 +343,6 @@ def check(args, failures):
     if not clusters:
         raise CheckError("no spare cells (spare_*) in %s" % args.def_file)
 
-    # Judge each cluster full or incomplete and find its centre
-    full = []
-    for cluster in sorted(clusters):
-        entry = clusters[cluster]
-        cells = entry["cells"]
-        entry["centre"] = (sum(p[0] for p in cells) / len(cells) / units,
-                           sum(p[1] for p in cells) / len(cells) / units)
-        entry["missing"] = ["%s %d/%d" % (m, entry["counts"].get(m, 0), n)
-                            for m, n in mix.items() if entry["counts"].get(m, 0) < n]
-        entry["extra"] = sorted(m for m in entry["counts"] if m not in mix)
-        if entry["missing"]:
-            failures.append("cluster %s is incomplete, it lacks %s" % (cluster, ", ".join(entry["missing"])))
-        else:
-            full.append(cluster)
-    progress.say("%d clusters, %d full, %d spare cells and %d hold ties"
-                 % (len(clusters), len(full), sum(len(e["spares"]) for e in clusters.values()),
-                    sum(len(e["holds"]) for e in clusters.values())))
-
-    # Find each register's nearest full cluster
-    registers = [name for name in comp_order
-                 if comps[name][1].startswith(REGISTER_PREFIXES) and not name.startswith("spare_")]
-    if not registers:
-        raise CheckError("no registers (SDF*, DFF*, ICG* cells other than spares) in %s" % args.def_file)
-    served = {cluster: 0 for cluster in clusters}
-    far = []
-    worst = (-1.0, None, None)
-    if not full:
-        failures.append("no cluster holds the whole mix, so no register has a full cluster within reach")
-    else:
-        centres = [(cluster, clusters[cluster]["centre"]) for cluster in full]
-        for name in registers:
-            place = comps[name][3]
-            if place is None:
-                failures.append("register %s is %s, so its distance is unknown" % (name, comps[name][2]))
-                continue
-            x, y = place[0] / units, place[1] / units
-            best, best_cluster = None, None
-            for cluster, (cx, cy) in centres:
-                distance = abs(x - cx) + abs(y - cy)
-                if best is None or distance < best:
-                    best, best_cluster = distance, cluster
-            served[best_cluster] += 1
-            if best > worst[0]:
-                worst = (best, name, best_cluster)
-            if best > args.reach + 1e-9:
-                far.append((best, name, best_cluster))
-    progress.say("measured %d registers (spare flops excluded: %d) against %d full clusters"
-                 % (len(registers), spare_flops, len(full)))
-
     # Find each hold tie's net from its output pin
     on_net = {}
     net_conns = {}
@@ -446,6 +400,7 @@ def check(args, failures):
     input_count = 0
     input_problems = []
     output_problems = []
+    used = {}
     for cluster in sorted(clusters):
         for inst in clusters[cluster]["spares"]:
             master = comps[inst][1]
@@ -453,18 +408,25 @@ def check(args, failures):
                 failures.append("no LEF macro for %s (spare cell %s), so its inputs cannot be checked"
                                 % (master, inst))
                 continue
-            for pin, info in sorted(macros[master].items()):
-                if info["use"] in ("POWER", "GROUND"):
-                    continue
-                net = on_net.get((inst, pin))
+            # A spare that drives a net or reads a net other than a hold net of its cluster is in use
+            pins = sorted((pin, info, on_net.get((inst, pin))) for pin, info in macros[master].items()
+                          if info["use"] not in ("POWER", "GROUND"))
+            in_use = any((info["direction"] == "OUTPUT" and net is not None)
+                         or (info["direction"] == "INPUT" and net is not None
+                             and not (net in net_tie and ties[net_tie[net]] == cluster))
+                         for pin, info, net in pins)
+            if args.after_fix and in_use:
+                used[inst] = sorted("%s=%s" % (pin, net) for pin, info, net in pins if net is not None
+                                    and not (net in net_tie and ties[net_tie[net]] == cluster))
+            for pin, info, net in pins:
                 if info["direction"] == "INPUT":
                     input_count += 1
                     if net is None:
                         input_problems.append("%s/%s is unconnected" % (inst, pin))
-                    elif not (net in net_tie and ties[net_tie[net]] == cluster):
+                    elif not (net in net_tie and ties[net_tie[net]] == cluster) and inst not in used:
                         input_problems.append("%s/%s is on net %s, not a hold net of cluster %s"
                                               % (inst, pin, net, cluster))
-                elif info["direction"] == "OUTPUT" and net is not None:
+                elif info["direction"] == "OUTPUT" and net is not None and inst not in used:
                     output_problems.append("%s/%s is on net %s" % (inst, pin, net))
     if input_problems:
         failures.append("%d spare inputs not held by a hold tie of their cluster, first %d: %s"
@@ -476,12 +438,97 @@ def check(args, failures):
                            "; ".join(output_problems[:SHOW])))
     progress.say("checked %d hold ties and %d spare inputs" % (len(ties), input_count))
 
+    # Count the spares in use as gone
+    if args.after_fix:
+        for cluster, entry in clusters.items():
+            for inst in entry["spares"]:
+                if inst in used:
+                    master = comps[inst][1]
+                    entry["counts"][master] -= 1
+        progress.say("%d spares in use, counted as gone" % len(used))
+        for inst in sorted(used):
+            print("  %-28s %-22s %s" % (inst, comps[inst][1], " ".join(used[inst])))
+
+    # Judge each cluster full or incomplete and find its centre
+    full = []
+    counted = []
+    for cluster in sorted(clusters):
+        entry = clusters[cluster]
+        cells = entry["cells"]
+        entry["centre"] = (sum(p[0] for p in cells) / len(cells) / units,
+                           sum(p[1] for p in cells) / len(cells) / units)
+        entry["missing"] = ["%s %d/%d" % (m, entry["counts"].get(m, 0), n)
+                            for m, n in mix.items() if entry["counts"].get(m, 0) < n]
+        entry["extra"] = sorted(m for m in entry["counts"] if m not in mix)
+        if args.after_fix:
+            # After a fix, a cluster holds the whole mix while one unused spare of every kind is left
+            entry["lacking"] = [m for m in mix if entry["counts"].get(m, 0) < 1]
+            if entry["lacking"]:
+                failures.append("cluster %s has no unused %s left" % (cluster, ", ".join(entry["lacking"])))
+            else:
+                full.append(cluster)
+            if not entry["missing"]:
+                counted.append(cluster)
+        elif entry["missing"]:
+            failures.append("cluster %s is incomplete, it lacks %s" % (cluster, ", ".join(entry["missing"])))
+        else:
+            full.append(cluster)
+    progress.say("%d clusters, %d full, %d spare cells and %d hold ties"
+                 % (len(clusters), len(full), sum(len(e["spares"]) for e in clusters.values()),
+                    sum(len(e["holds"]) for e in clusters.values())))
+
+    # Find each register's nearest full cluster
+    registers = [name for name in comp_order
+                 if comps[name][1].startswith(REGISTER_PREFIXES) and not name.startswith("spare_")]
+    if not registers:
+        raise CheckError("no registers (SDF*, DFF*, ICG* cells other than spares) in %s" % args.def_file)
+    served = {cluster: 0 for cluster in clusters}
+    far = []
+    worst = (-1.0, None, None)
+    if not full:
+        failures.append("no cluster holds the whole mix, so no register has a full cluster within reach")
+    else:
+        centres = [(cluster, clusters[cluster]["centre"]) for cluster in full]
+        for name in registers:
+            place = comps[name][3]
+            if place is None:
+                failures.append("register %s is %s, so its distance is unknown" % (name, comps[name][2]))
+                continue
+            x, y = place[0] / units, place[1] / units
+            best, best_cluster = None, None
+            for cluster, (cx, cy) in centres:
+                distance = abs(x - cx) + abs(y - cy)
+                if best is None or distance < best:
+                    best, best_cluster = distance, cluster
+            served[best_cluster] += 1
+            if best > worst[0]:
+                worst = (best, name, best_cluster)
+            if best > args.reach + 1e-9:
+                far.append((best, name, best_cluster))
+    progress.say("measured %d registers (spare flops excluded: %d) against %d full clusters"
+                 % (len(registers), spare_flops, len(full)))
+
+    # After a fix, also count the registers that no cluster with the mix's full counts reaches
+    short = []
+    if args.after_fix:
+        centres = [clusters[cluster]["centre"] for cluster in counted]
+        for name in registers:
+            place = comps[name][3]
+            if place is None:
+                continue
+            x, y = place[0] / units, place[1] / units
+            if not centres or min(abs(x - cx) + abs(y - cy) for cx, cy in centres) > args.reach + 1e-9:
+                short.append(name)
+
+
     # Report the clusters
     print("%s: clusters (centre is the mean origin of all cells, distances Manhattan in um):" % NAME)
     print("  %-6s %9s %9s %6s %6s %9s  %s" % ("name", "x um", "y um", "cells", "ties", "nearest", "mix"))
     for cluster in sorted(clusters):
         entry = clusters[cluster]
         state = "full" if not entry["missing"] else "incomplete, lacks " + ", ".join(entry["missing"])
+        if args.after_fix and entry["missing"] and not entry["lacking"]:
+            state = "whole mix, below its counts: " + ", ".join(entry["missing"])
         if entry["extra"]:
             state += " (also holds %s)" % ", ".join(entry["extra"])
         print("  %-6s %9.3f %9.3f %6d %6d %9d  %s"
@@ -506,6 +553,11 @@ def check(args, failures):
     if renamed:
         print("%s: note: %d hold ties drive a net of another name than their own, such as %s on %s"
               % (NAME, len(renamed), renamed[0], tie_net[renamed[0]]))
+    if args.after_fix:
+        print("%s: %d registers have no cluster with the mix's full counts within %.1f um"
+              % (NAME, len(short), args.reach))
+        for name in short[:SHOW]:
+            print("  %s" % name)
     if not failures:
         print("%s: PASS, %d registers within %.1f um of a full cluster (worst %.3f um), %d clusters of %d cells, "
               "every spare input held, ties within %d inputs"

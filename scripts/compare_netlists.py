@@ -333,6 +333,7 @@ def main():
     parser.add_argument("new", help="netlist of the later release")
     parser.add_argument("--added", action="append", default=[],
                         help="name pattern that every instance only in NEW must match (repeatable)")
+    parser.add_argument("--patch", help="INSTANCE PIN NET lines: the only pins that may move to another net")
     args = parser.parse_args()
 
     # Compare, then report every pass and failure; a comparison that cannot run fails
@@ -351,11 +352,38 @@ def main():
     if failures:
         print("%s: FAIL, %d problem%s" % (NAME, len(failures), "" if len(failures) == 1 else "s"))
         sys.exit(1)
-    print("%s: PASS, %s keeps every instance and net of %s and only adds %s"
-          % (NAME, args.new, args.old, ", ".join(args.added)))
+    if args.patch:
+        print("%s: PASS, %s keeps every instance of %s and moves only the pins that %s names"
+              % (NAME, args.new, args.old, args.patch))
+    else:
+        print("%s: PASS, %s keeps every instance and net of %s and only adds %s"
+              % (NAME, args.new, args.old, ", ".join(args.added)))
+
+
+def read_patch(path):
+    # Read INSTANCE PIN NET lines
+    moves = {}
+    try:
+        with open(path) as source:
+            lines = source.read().splitlines()
+    except OSError as err:
+        raise ParseError("cannot read %s: %s" % (path, err.strerror))
+    for number, line in enumerate(lines, 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        parts = text.split()
+        if len(parts) != 3:
+            raise ParseError("%s line %d not understood: %s" % (path, number, line.strip()))
+        moves[(parts[0], parts[1])] = parts[2]
+    if not moves:
+        raise ParseError("%s names no pin" % path)
+    return moves
 
 
 def compare(args, failures, passes):
+    moves = read_patch(args.patch) if args.patch else {}
+
     # Read both netlists
     print("%s: reading %s" % (NAME, args.old), flush=True)
     old = read_netlist(args.old)
@@ -391,6 +419,7 @@ def compare(args, failures, passes):
     report(failures, "instances of old missing from new", missing)
     master_changes = []
     pin_changes = []
+    moved = []
     for inst, (master, params, pins) in old_insts.items():
         if inst not in new_insts:
             continue
@@ -399,11 +428,21 @@ def compare(args, failures, passes):
             master_changes.append("%s %s -> %s" % (inst, master + params, new_master + new_params))
         for pin in sorted(set(pins) | set(new_pins)):
             if pins.get(pin) != new_pins.get(pin):
+                key = (inst.lstrip("\\"), pin)
+                if key in moves and tuple(b.lstrip("\\") for b in new_pins.get(pin, ())) == (moves[key],):
+                    moved.append(key)
+                    continue
                 pin_changes.append(describe_move(inst, pin, pins.get(pin, ("open",)), new_pins.get(pin, ("open",))))
     report(failures, "old instances with another master", master_changes)
     report(failures, "old instances' pins moved to other nets", pin_changes)
+    if moves:
+        unmade = sorted("%s/%s" % key for key in moves if key not in moved)
+        report(failures, "pins that the patch names but that are not on its net", unmade)
+        if not unmade:
+            passes.append("the %d pins that the patch names moved to its nets" % len(moves))
     if not (missing or master_changes or pin_changes):
-        passes.append("all %d old instances kept, with their masters and pin-to-net connections" % len(old_insts))
+        passes.append("all %d old instances kept, with their masters and pin-to-net connections%s"
+                      % (len(old_insts), ", but for the pins that the patch names" if moves else ""))
 
     # Check that every instance only in new matches the pattern
     unmatched = [inst for inst in added if not any(fnmatch.fnmatchcase(inst.lstrip("\\"), p) for p in args.added)]
@@ -418,7 +457,7 @@ def compare(args, failures, passes):
     foreign = []
     for net in new_only:
         for inst, pin in new["loads"][net]:
-            if inst not in added_set:
+            if inst not in added_set and (inst.lstrip("\\"), pin) not in moves:
                 foreign.append("%s reaches %s/%s" % (net, inst, pin))
     report(failures, "new nets that touch instances other than the added ones", foreign)
     onto_old = []
