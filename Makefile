@@ -46,7 +46,8 @@ lint:
 # Continuous integration steps
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := build/ci
-.PHONY: ci ci-signoff-function ci-eco-signoff-function ci-spares-signoff-lock ci-place ci-equiv ci-early ci-floorplan-check
+.PHONY: ci ci-signoff-function ci-eco-signoff-function ci-eco-signoff-lock ci-spares-signoff-lock
+.PHONY: ci-metal-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
@@ -55,9 +56,17 @@ ci-signoff-function:
 ci-spares-signoff-lock: $(ECO_STAMP)
 	signoff run signoff/$(TOP)_spares.toml --only lock,design -j 8 --out $(CI_DIR)/spares_lock
 
-# Release 1.1: the patched copy under the ECO's own configuration
+# Release 1.1: the patched copy under the ECO's own configuration. CI runs only its lock and design checks, and
+# make signoff runs the rest.
 ci-eco-signoff-function: $(ECO_STAMP)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/eco_function
+
+ci-eco-signoff-lock: $(ECO_STAMP)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design -j 8 --out $(CI_DIR)/eco_lock
+
+# Release 1.3: its patched copy under its own configuration
+ci-metal-signoff-function: $(METAL_STAMP)
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/metal_function
 
 # Check the placed design: every mode's constraints on its netlist, then macros, placement and supplies
 PLACED_DEF := build/pnr/results/3_place.def
@@ -92,21 +101,33 @@ vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
 
 # Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0, then for the
-# ECO of release 1.1 on its layout, then for release 1.2's spare cells on release 1.1's layout
-# SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's
-# and SPARES_SIGNOFF_ARGS to release 1.2's.
+# ECO of release 1.1 on its layout, release 1.2's spare cells on release 1.1's layout and release 1.3's metal-only
+# patch on release 1.2's layout. SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run,
+# ECO_SIGNOFF_ARGS to release 1.1's, SPARES_SIGNOFF_ARGS to release 1.2's and METAL_SIGNOFF_ARGS to release 1.3's.
+# The sign-off runs go two at a time, each on SIGNOFF_JOBS threads with its console in build/signoff/release-*.log,
+# and the own checks of the four layouts follow.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
+SIGNOFF_JOBS ?= 7
+SIGNOFF_LOGS := build/signoff
 .PHONY: signoff own-checks
-signoff: final views eco eco-views spares spares-views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+signoff: final views eco eco-views spares spares-views metal metal-views
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & first=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.1.log 2>&1 & \
+	second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.2.log 2>&1 & \
+	first=$$!; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.3.log 2>&1 & \
+	second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	for release in 1.0 1.1 1.2 1.3; do echo "=== release $$release sign-off"; cat $(SIGNOFF_LOGS)/release-$$release.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(ECO_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8 $(SPARES_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
+	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -144,13 +165,18 @@ orientation-check-bad: $(VIEWS_LEF) $(VIEWS_DIR)/$(TOP)_ss.lib
 # DRC_CONFIG=signoff/ardmore_ecs_eco.toml DRC_NAME=ardmore_ecs_eco, which also counts the ECO's changed cells
 # that the windows hold. For release 1.2, give DRC_CONFIG=signoff/ardmore_ecs_spares.toml
 # DRC_NAME=ardmore_ecs_spares DRC_CHANGED_DEFS="build/eco/pnr/final/6_final.def build/spares/pnr/final/6_final.def",
-# which also names the spare clusters that no window holds.
+# which also names the spare clusters that no window holds. For release 1.3, give
+# DRC_CONFIG=signoff/ardmore_ecs_metal.toml DRC_NAME=ardmore_ecs_metal DRC_CHANGED_DEFS= and
+# DRC_WIRES="build/spares/pnr/final/6_final.def build/metal/pnr/final/6_final.def", which lists the windows that
+# the patch's wires cross and those that no run drew.
 DRC_SEEDS ?= 2 3 4 5 6
 DRC_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_NAME ?= $(TOP)
 DRC_PREFIX = build/signoff/$(if $(filter $(TOP),$(DRC_NAME)),,$(DRC_NAME)_)drc_seed
 DRC_CHANGED_DEFS ?= $(FINAL_DEF) $(ECO_FINAL_DEF)
-DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,--changed $(DRC_CHANGED_DEFS))
+DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,$(if $(DRC_CHANGED_DEFS),--changed $(DRC_CHANGED_DEFS)))
+DRC_WIRES ?=
+DRC_WIRES_ARGS = $(if $(DRC_WIRES),--wires $(DRC_WIRES))
 .PHONY: drc-seeds
 drc-seeds: final
 	@for seed in $(DRC_SEEDS); do \
@@ -159,7 +185,8 @@ drc-seeds: final
 	  grep -q '^PASS  drc' $$out.log || { echo "drc-seeds: seed $$seed did not pass, log in $$out.log"; exit 1; }; \
 	  echo "drc-seeds: seed $$seed passed: $$(grep 'windows;' $$out.log | sed 's/^ *note: //')"; \
 	done
-	python3 scripts/drc_windows.py $(DRC_CHANGED) build/signoff/$(DRC_NAME) $(foreach seed,$(DRC_SEEDS),$(DRC_PREFIX)$(seed))
+	python3 scripts/drc_windows.py $(DRC_CHANGED) $(DRC_WIRES_ARGS) build/signoff/$(DRC_NAME) \
+	  $(foreach seed,$(DRC_SEEDS),$(DRC_PREFIX)$(seed))
 
 # Hold buffers of the routed design by the kind of path they serve, at FF
 .PHONY: hold-classes

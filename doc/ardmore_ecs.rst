@@ -409,6 +409,16 @@ Each cluster's cells are placed from ``spares/clusters.txt`` in rows about
 6 um wide around its centre and legalized into free sites, with every cell of
 release 1.1 held in place.
 
+The cover is uneven in two places. ``E4`` and ``E5`` lie 5 um apart, and
+``C5`` and ``C6`` 8 um apart, because the second pass of the plan moved each
+centre only while the count fell. Each of the four still serves registers
+that no other cluster reaches: without ``E5`` one register lies 40.4 um from
+the nearest full cluster, without ``E4`` ten lie up to 41.7 um away, and
+without ``C5`` or ``C6`` 14 and 6 registers lie up to 42.0 um away. A
+derivative's plan should therefore merge each pair into one cluster, placed
+again between the pair's registers, and keep the merge only where the reach
+check passes. That saves 66 cells. Release 1.2 and later keep all 25 clusters.
+
 Power grid and layers
 ---------------------
 
@@ -540,3 +550,87 @@ ECO's sign-off configuration (``signoff/ardmore_ecs_eco.toml``) includes the
 same locked limits and holds the ports, pins, pin order, outline, placement
 and clock tree of release 1.0, with goals on the ECO's size that follow from
 the patch (run ``eco-1``).
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``FREE_LOW`` in ``STATUS[3]`` (Ardmore-ECS interface,
+section Free-list low flag) and is made in the metal layers alone, with three
+spare cells of release 1.2 and no other cell. ``metal/rtl.patch``, applied
+after release 1.1's patches, sets status bit 3 to ``free_count < 8``. Only
+the next state of ``u_config.resp_data[3]`` changes, and only for a read of
+``STATUS``.
+
+The free-list count is not a register. It is the sum of the free list's 5-bit
+``stored`` register and ``head_valid``, and synthesis merged its upper bits
+into the read mux, so release 1.2's netlist has no net for count bits 3 and 4.
+The patch is therefore built from three nets that the netlist does have. They
+were found by simulating the netlist's cones on random register values and
+comparing each net with the intended functions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net of release 1.2
+     - Function
+   * - ``u_config._0358_``
+     - Status decode, ``req_address == 2``
+   * - ``_00086_``
+     - Inverted output of ``stored[4]``, so 1 while fewer than 16 bases are
+       stored
+   * - ``u_config._0532_``
+     - 0 while ``stored[3]`` is 0 and no carry reaches bit 3, that is while
+       ``stored[3:0] + head_valid`` is below 8
+   * - ``u_config._0536_``
+     - The read mux's term for bit 3, inverted by ``u_config._1553_`` on its
+       way to ``resp_data[3]``'s enable logic
+
+The count is below 8 exactly when ``_00086_`` is 1 and ``_0532_`` is 0. A
+NAND2 of the status decode and ``_00086_``, followed by a NOR2 with
+``_0532_``, gives a status read with fewer than 8 bases (``free_low_status``).
+An OR2 adds that term to ``_0536_`` ahead of ``_1553_``, whose input moves to
+the OR2's output (``free_low_read``). During a status read every other source
+of read bit 3 is 0, so the OR changes nothing else, and the response
+register's enable still gates the bit. ``metal/patch.txt`` lists the ten pin
+connections, and sign-off's equivalence check proves the result against the
+patched RTL's synthesized netlist.
+
+The three cells are the second ``NAND2x1``, ``NOR2x1`` and ``OR2x2`` of
+cluster ``W3``, the full cluster nearest the logic. Its centre lies 23 um
+from ``stored[4]`` and 35 um from ``_1553_``, Manhattan. A mapping onto ``AND3x1`` and ``AOI21x1`` needs two cells, but it
+would take ``W3``'s only cell of each kind, and 331 registers would then have
+no cluster with every kind within 40 um. With the chosen cells, ``W3`` keeps
+one of every kind of the mix, so every register still has a cluster with the
+whole mix within 40 um (worst 37.0 um, ``make metal-reach``). The same 331
+registers, mostly of the configuration unit and the free list, now have no
+cluster with the full counts of the mix within reach. A later fix there can
+take the last ``NAND2x1``, ``NOR2x1`` or ``OR2x2`` of ``W3``, or a second one
+from ``W2`` or ``C3``, which lie further away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Spares left
+   * - ``W3``
+     - ``spare_W3_NAND2x1_2``, ``spare_W3_NOR2x1_2``, ``spare_W3_OR2x2_2``
+     - 24, with one ``NAND2x1``, ``NOR2x1`` and ``OR2x2``
+   * - The other 24
+     - None
+     - 27 each
+   * - Block
+     - 3
+     - 672
+
+``metal/metal_layout.tcl`` makes the change on release 1.2's routed database.
+It lifts ``dont_touch`` from the three spares and their hold nets for the
+edit and sets it again afterwards, cuts the six inputs from their hold nets,
+connects the ten pins, destroys the wires of the nine nets whose pins changed
+and routes those alone. Every other net keeps its wires, and no cell, fill
+cell or supply wire changes. The release's sign-off configuration
+(``signoff/ardmore_ecs_metal.toml``) holds the ports, pins, outline,
+placement, clock tree and base layers of release 1.2, keeps V0, V7, M8, V8 and
+M9, and allows no cell to be added, removed, moved or resized (run
+``metal-1``).
+

@@ -237,6 +237,65 @@ constraint or transition may move by more than 5 ps and no capacitance by
 more than 0.5 fF. ``make spares-netlist-compare`` checks that the netlist
 gains the spares and their tie cells alone.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``FREE_LOW`` in ``STATUS[3]`` (Ardmore-ECS interface,
+section Free-list low flag), so ``STATUS`` resets to 0xA. The change is made
+in the metal layers alone on release 1.2's layout, with three spare cells of
+cluster ``W3`` (block specification, section Release 1.3). The outline, the
+pins, every cell and fill cell and its place, the clock tree, the scan chains
+and the supply wiring are those of release 1.2. ``make metal`` rebuilds
+release 1.3 from release 1.2's database, and ``make metal-views`` writes its
+views into ``build/metal/views/`` and checks them as above. The stage and its
+figures are recorded in run ``metal-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - GDS
+     - The wires of 9 nets: the 3 new nets of the patch, the 4 nets of
+       release 1.2 that the patch reads or cuts, and the 2 tie nets that lose
+       the spares' inputs. No other net, no cell and no fill cell changed.
+   * - LEF
+     - Unchanged, byte for byte.
+   * - Liberty
+     - No delay, constraint or transition moved by more than 0.08 ps
+       (``s_axis_tready`` at SS), and no pin capacitance changed.
+   * - Netlist and chains
+     - The same instances. Ten pins of the three spares and of
+       ``u_config._1553_`` are on other nets, as ``metal/patch.txt`` lists.
+       The chain file is unchanged.
+   * - SPEF
+     - Changed on the 9 nets and their neighbours' coupling.
+   * - SDC
+     - Unchanged.
+
+The chip makes again the masks of the layers whose shapes changed, which are
+M1 to M7 and V1 to V6, 13 masks. M1 changes only where the router reaches
+the spares' and the logic's pins. V0 and below, M8, M9, V7 and V8 are
+unchanged, and so is every supply wire on M7. The router took four of the
+nine nets up to M6 and two of them on to M7. A trial with their global route
+held to M2 to M4 gave the same layers, because the detailed router leaves its
+guides where they are blocked, and holding the detailed router itself to M4
+would have routed anew every net with a wire above M4 (9,673 nets). A fix
+that must keep more masks needs its own routing of the changed nets, with
+every other net held as fixed wiring.
+
+To move from release 1.2 to release 1.3, you replace the GDS, the netlist
+and the SPEF, and can keep the Liberty models, the LEF and the SDC. ``make
+metal-release-compare`` holds the two sets of views to the bounds of release
+1.2 (5 ps, 0.5 fF). ``make metal-netlist-compare`` checks that only the pins
+of the patch moved, and ``make metal-routes`` that only the changed nets'
+wires and only the allowed layers changed.
+
+After release 1.3, 672 spares remain. ``W3`` holds one ``NAND2x1``,
+``NOR2x1`` and ``OR2x2`` and the rest of its mix, and the other 24 clusters
+hold their whole mix. Every register still lies within 40 um of a cluster
+with at least one spare of every kind.
+
 Fixes in metal
 --------------
 
@@ -549,9 +608,14 @@ them by 0.01 mW at most.
      - +0.001 mW, of which the leakage of the 825 spare and tie cells is
        0.09 uW, and the rest the coupling of their wires
      - 55.4 mW
+   * - 1.3
+     - 81.098 mW (``signoff-11``)
+     - Below 0.001 mW, the three spares that the patch uses and its 124 um of
+       new wire
+     - 55.4 mW
 
-The spares' inputs are constant, so they draw leakage alone, and the SS and FF
-figures above stay as they are.
+The unused spares' inputs are constant, so they draw leakage alone, and the SS
+and FF figures above stay as they are.
 
 Clocks
 ------

@@ -210,6 +210,66 @@ both saturated meetings), and with the sweep changed so that no beat is
 accepted at H (every kind never accepted at H and every meeting never
 reached).
 
+Release 1.3
+-----------
+
+Release 1.3's bench is release 1.1's with the patch in ``metal/``, applied
+after release 1.1's to the copy in ``build/metal/src`` by ``make
+metal-src``. The bench's register model sets ``STATUS[3]`` while it holds
+fewer than 8 bases, so every ``STATUS`` check of every run now expects the bit,
+and the first read after a core reset must return 0xA. The reference model
+gains the bit and five known-answer tests, at every count from 0 to 32 and
+across the threshold both ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``free_low``
+     - ``STATUS`` first after a core reset. A walk through 0, 7, 8, 32, 8, 7
+       and 0 bases and then from 10 down to 5 and back, one base at a time,
+       which crosses 8 downward by segment opens and upward by pushes, with
+       ``FREE_COUNT`` and ``STATUS`` checked at each step. All eight streams
+       open from 9 bases (``STATUS`` exactly 0xFF18). A sweep of the opening
+       beat from 6 cycles before to 6 cycles after a read's handshake, taking
+       the count from 8 to 7, where ``STATUS[3:1]`` must agree with the
+       ``FREE_COUNT`` read at the same distance and the count must change
+       exactly once across the sweep. A push and a read pending together,
+       taking the count from 7 to 8, where the read is served next.
+   * - ``tables_and_free_low``
+     - ``tables`` followed by ``free_low``, one run, since sign-off takes
+       twelve runs at most. Sign-off runs it in place of ``tables``.
+
+A read in the very cycle of a push cannot happen, because the AXI4-Lite port
+serves one access at a time, so the push and the read pending together is the
+closest case. A read in the cycle of an open is distance 0 of the sweep, and
+the bench's probes confirm that it returns the count from before the open.
+Each of the ten situations (the read after reset, the counts 0, 7, 8 and 32,
+the crossings by an open and by a push, and the reads just before and after an
+open and just after a push) is a hit check that fails the run when it is not
+reached, because sign-off's build has no probes. The bench's own builds add a
+cover property for each, and one for the read in the open's own cycle.
+
+In the bench's builds, release 1.3's runs at four engines and ``r2``,
+``r4``, ``recovery``, ``framing``, ``error_clear``, ``error_saturation`` and
+``free_low`` at two engines pass in Verilator. The four-state simulator was
+not run on release 1.3. Sign-off's bench, coverage and mutant checks pass on
+the patched RTL (run ``release-1.3``): 98.4% of lines and 98.4% of branches,
+and mutants 29 of 30 and 19 of 20, with the survivors 23 and 105 (section
+Surviving mutants).
+
+``free_low`` was seen to fail in scratch copies: on release 1.1's RTL, where
+bit 3 is always 0 (31 errors, among them 0x2 after a core reset), with the
+threshold at 7 (15 errors) or at 9 (19 errors), and with bit 3 taken one cycle
+late, which only the sweep catches (1 error). The model's tests fail on the
+same three changes of the model.
+
+The sweep checks that ``STATUS`` agrees with ``FREE_COUNT`` at each distance,
+which is what the interface specification promises, and not which of the two
+counts a read in the open's own cycle returns. A push and an open in one cycle,
+which leave the count as it was, are not swept.
+
 Resets from other start states
 ------------------------------
 
@@ -395,10 +455,11 @@ handshake leaves no trace failed on the RTL of commit ``28652a6`` (79 errors in
 Surviving mutants
 -----------------
 
-Sign-off's mutant check leaves the same two survivors. Neither changes what
-the block presents at its ports, and sign-off's bench sees only the ports, so
-none of its runs can catch them. Each breaks a rule of the design, which the
-bench's own builds assert through their probes:
+Sign-off's mutant check leaves the same two survivors in every release.
+Neither changes what the block presents at its ports within the interface
+specification, and sign-off's bench sees only the ports, so none of its runs
+can catch them. Each breaks a rule of the design, which the bench's own builds
+assert through their probes:
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +483,27 @@ bench's own builds assert through their probes:
        request, before a change that the access caused can reach it.
      - The response error and data change only at the edge after a performed
        request
-     - ``test=tables`` and ``test=collisions``
+     - ``test=tables`` and ``test=collisions``, and ``test=free_low`` from
+       release 1.3
+
+Mutant 105 lies in the configuration unit, which release 1.3 changes, so its
+reach to the ports was traced again. The AXI4-Lite slave reads
+``resp_error`` once an access, at the ``cfg_clk`` edge H + 2 after the
+handshake edge H. The request is performed at ``core_clk`` edge H + 1, so the
+slave reads the value loaded there, which the mutant does not change. The
+request is not performed at H + 1 only while a reset holds the configuration
+unit. A ``cfg_rst_n`` reset then also holds the slave through H + 2, so no
+response is given. A core reset of the specified 4 cycles that holds edge
+H + 1 still holds H + 2, so both answer SLVERR. Only a ``core_rst_n`` pulse of
+a single edge, with the handshake at edge A + 3, shows the mutant (OKAY against
+SLVERR for a read after a refused write), and the interface specification
+(section Resets) requires 4 cycles. A testbench of the block alone confirmed
+this: that pulse showed the difference, and pulses of 4 edges on
+``core_rst_n`` at eight offsets and of 1 and 4 ``cfg_clk`` edges on
+``cfg_rst_n`` at twelve offsets each did not. With that pulse the block
+answers a refused write with OKAY, which is outside the specification as well.
+Mutant 23 was traced the same way and no port sees it either, since the extra
+cycle of E2 valid enables an accumulator read while E3 valid is already reset.
 
 Not covered
 -----------
@@ -507,6 +588,17 @@ that the command does not judge:
    * - Release 1.2: the netlist view is release 1.1's with the spares and
        their tie cells added, and nothing else
      - ``make spares-netlist-compare``
+   * - Release 1.3: every register within 40 um of a cluster that still
+       holds an unused spare of every kind, with the patch's spares counted as
+       gone
+     - ``make metal-reach``
+   * - Release 1.3: the netlist view has release 1.2's instances, and only
+       the pins of ``metal/patch.txt`` are on other nets
+     - ``make metal-netlist-compare``
+   * - Release 1.3: no cell, pin or supply wire changed against release 1.2,
+       wires changed only on M1 to M7 and V1 to V6, and at most 3 nets moved
+       aside beyond the changed ones
+     - ``make metal-routes``
 
 Each was seen to fail on a bad input, as the run records and the sections above
 describe; the orientation check fails on the two bad inputs of
@@ -516,4 +608,9 @@ spares-reach-bad``), and the netlist comparison on a renamed spare and on an
 old input moved to a tie net (``make spares-netlist-compare-bad``, run record
 ``spares-1``). On release 1.2, the scan shift and floorplan checks leave the
 unused spare flops out of the chain checks by name (``spare_*``), and both
-fail on release 1.2 without that pattern.
+fail on release 1.2 without that pattern. On release 1.3, the reach check fails when
+``W3``'s only ``AND3x1`` is taken as well (``make metal-reach-bad``), the
+netlist comparison on an old input moved to a patch net and on a patch input
+left on its hold net (``make metal-netlist-compare-bad``), and the route
+comparison with M2 left out of the allowed layers and with one fill cell moved
+(``make metal-routes-bad``, run record ``metal-1``).

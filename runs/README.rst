@@ -289,3 +289,23 @@ standard-cell and macro area in um2.
      - 0
      - 29,811
      - `release-1.2.rst <release-1.2.rst>`_
+   * - ``metal-1``
+     - scripts of ``e8a56dc``
+     - Release 1.3: ``FREE_LOW`` made in metal on release 1.2's routed database with three spares of ``W3``; 9 nets routed, none moved, no cell changed; 13 masks (M1 to M7, V1 to V6); DRC on all six windows that the patch crosses
+     - +66.4
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `metal-1.rst <metal-1.rst>`_
+   * - ``signoff-11``
+     - ``fd95205``, layout of ``metal-1``
+     - ``signoff run`` on release 1.3's configuration with its figures recorded: SIGNOFF PASS
+     - +66.4
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `signoff-11.rst <signoff-11.rst>`_

@@ -31,6 +31,22 @@ ardmore_ecs_eco,setup_slack_ns,0.069775
 ardmore_ecs_eco,synth_cells,32686
 ardmore_ecs_eco,timed_endpoints,53924
 ardmore_ecs_eco,wire_length_um,636780
+ardmore_ecs_metal,bench_data_latency_cycles,3
+ardmore_ecs_metal,bench_ingest_beats_per_cycle,0.9878
+ardmore_ecs_metal,bench_parity_latency_cycles,5
+ardmore_ecs_metal,cell_area_um2,6764.93
+ardmore_ecs_metal,core_area_um2,57578.3
+ardmore_ecs_metal,die_area_um2,58658.5
+ardmore_ecs_metal,excepted_endpoints,8
+ardmore_ecs_metal,exceptions,5
+ardmore_ecs_metal,hold_slack_ns,0.0098
+ardmore_ecs_metal,max_delays_ns,1
+ardmore_ecs_metal,period_ns,1
+ardmore_ecs_metal,power_mw,81.0983
+ardmore_ecs_metal,setup_slack_ns,0.066446
+ardmore_ecs_metal,synth_cells,32370
+ardmore_ecs_metal,timed_endpoints,53924
+ardmore_ecs_metal,wire_length_um,637520
 ardmore_ecs_spares,bench_data_latency_cycles,3
 ardmore_ecs_spares,bench_ingest_beats_per_cycle,0.9878
 ardmore_ecs_spares,bench_parity_latency_cycles,5

@@ -6,7 +6,9 @@ layouts (windowN.gds). A window is named by the lower-left corner of its
 layout's bounding box, rounded to 10 um. Prints the windows of each run and
 how many distinct windows all runs drew together. With --changed OLD.def
 NEW.def, also counts the cells that one layout adds or removes against the
-other, and how many of them lie in a drawn window.
+other, and how many of them lie in a drawn window. With --wires OLD.def NEW.def, also lists
+the windows that the wires of nets changed between the two layouts cross, and
+which of them no run drew.
 """
 import glob
 import os
@@ -14,6 +16,11 @@ import re
 import sys
 
 import klayout.db as kdb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import compare_routes  # noqa: E402
+
+WINDOW_UM = 10.0
 
 
 def windows(folder):
@@ -73,11 +80,15 @@ def components(path):
 def main():
     args = sys.argv[1:]
     changed = None
-    if len(args) >= 3 and args[0] == "--changed":
-        changed = (args[1], args[2])
+    wires = None
+    while len(args) >= 3 and args[0] in ("--changed", "--wires"):
+        if args[0] == "--changed":
+            changed = (args[1], args[2])
+        else:
+            wires = (args[1], args[2])
         args = args[3:]
     if not args:
-        sys.exit("usage: drc_windows.py [--changed OLD.def NEW.def] SIGNOFF_OUT...")
+        sys.exit("usage: drc_windows.py [--changed OLD.def NEW.def] [--wires OLD.def NEW.def] SIGNOFF_OUT...")
     union = set()
     boxes = []
     for folder in args:
@@ -109,6 +120,44 @@ def main():
                       % (cluster, sum(clusters[cluster]), len(clusters[cluster])))
             print("drc_windows: %d of %d spare clusters with a cell in a drawn window; none drawn: %s"
                   % (len(clusters) - len(missed), len(clusters), " ".join(missed) if missed else "-"))
+
+    if wires:
+        report_wire_windows(wires, boxes)
+
+
+def report_wire_windows(wires, boxes):
+    """Windows, by column and row of 10 um, that the changed nets' new wires cross"""
+    try:
+        old, units = compare_routes.read_def(wires[0])
+        new, _ = compare_routes.read_def(wires[1])
+        old_nets = compare_routes.read_nets(old["NETS"])
+        new_nets = compare_routes.read_nets(new["NETS"])
+    except compare_routes.CheckError as error:
+        sys.exit("drc_windows: %s" % error)
+    drawn = set()
+    for box in boxes:
+        drawn.add((int((box.left + box.right) / 2 // WINDOW_UM), int((box.bottom + box.top) / 2 // WINDOW_UM)))
+    crossed = {}
+    for name, (pins, route) in new_nets.items():
+        if name in old_nets and old_nets[name] == (pins, route):
+            continue
+        for element in set(route) - set(old_nets.get(name, ((), []))[1]):
+            if element[0] == "wire":
+                (x1, y1), (x2, y2) = element[2], element[3]
+            else:
+                (x1, y1) = (x2, y2) = element[2]
+            for column in range(int(x1 / units // WINDOW_UM), int(x2 / units // WINDOW_UM) + 1):
+                for row in range(int(y1 / units // WINDOW_UM), int(y2 / units // WINDOW_UM) + 1):
+                    crossed.setdefault((column, row), set()).add(name)
+    if not crossed:
+        sys.exit("drc_windows: no net's wires changed between %s and %s" % wires)
+    for window in sorted(crossed):
+        print("drc_windows: window at %3d, %3d um %-9s %s" % (window[0] * WINDOW_UM, window[1] * WINDOW_UM,
+              "drawn" if window in drawn else "not drawn", " ".join(sorted(crossed[window]))))
+    missed = sorted(window for window in crossed if window not in drawn)
+    print("drc_windows: %d windows crossed by changed wires, %d drawn; not drawn: %s"
+          % (len(crossed), len(crossed) - len(missed),
+             " ".join("(%d, %d)" % (w[0] * WINDOW_UM, w[1] * WINDOW_UM) for w in missed) if missed else "-"))
 
 
 if __name__ == "__main__":

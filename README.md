@@ -15,57 +15,68 @@ integration notes for the chip team.
 
 ## Status
 
-Three releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
+Four releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
 (run `release-1.0`). Release 1.1 adds one function, a write that clears the
 error counters `HDR_ERRORS` and `TLAST_ERRORS`, made as an ECO on the routed
 database of release 1.0: commit `6c83274`, tagged `v1.1` (run
 `release-1.1`). Release 1.2 adds 825 spare and tie cells in 25 clusters to
 release 1.1's routed layout and changes nothing else, so that a later fix can
 be made in the metal layers alone: commit `9eccdb2`, tagged `v1.2` (run
-`release-1.2`). The RTL, testbench, constraints and layout scripts of release
-1.0 are unchanged. Release 1.1's changes to the RTL, the bench and the
-reference model are patches in `eco/`, which `make` applies to a copy, and the
-ECO is a script on release 1.0's database (run `eco-1`). Release 1.2 is a
-script on release 1.1's database (`spares/`, run `spares-1`).
+`release-1.2`). Release 1.3 adds the free-list low flag `FREE_LOW` in
+`STATUS[3]`, made in the metal layers alone with three of release 1.2's spare
+cells. It is signed off in the working tree (run `signoff-11`), and its
+release run from a clean checkout has not been made yet. The RTL,
+testbench, constraints and layout scripts of release 1.0 are unchanged.
+Release 1.1's changes to the RTL, the bench and the reference model are
+patches in `eco/`, which `make` applies to a copy, and the ECO is a script on
+release 1.0's database (run `eco-1`). Release 1.2 is a script on release 1.1's
+database (`spares/`, run `spares-1`). Release 1.3's changes are patches in
+`metal/`, applied after release 1.1's to a copy of their own, and a gate patch
+(`metal/patch.txt`) that a script makes on release 1.2's database (run
+`metal-1`).
 
 From a clean checkout of `9eccdb2`, `make signoff` rebuilt release 1.0 and
 signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
 layout and signed it off under `signoff/ardmore_ecs_eco.toml`, then added the
 spares and signed release 1.2 off under `signoff/ardmore_ecs_spares.toml`.
-The last two include the same locked limits and add a frozen table and their
-own goals. All three gave SIGNOFF PASS, release 1.2 with `--release`, and
-every own check passed on all three layouts (run `release-1.2`). The figures
-below come from the runs in the last column, and every run is listed in
-[runs/README.rst](runs/README.rst). The hand-off, what changed between the
-releases, how a fix in metal is made and what the chip team must know are in
-the integration notes (`doc/integration.rst`).
+All three gave SIGNOFF PASS, release 1.2 with `--release` (run
+`release-1.2`). Release 1.3's configuration, `signoff/ardmore_ecs_metal.toml`,
+gave SIGNOFF PASS on the layout of run `metal-1` (run `signoff-11`), and
+`make signoff` now builds and signs off all four releases. The configurations
+of releases 1.1 to 1.3 include the same locked limits and add a frozen table
+and their own goals. The figures below come from the runs in the last column,
+and every run is listed in [runs/README.rst](runs/README.rst). The hand-off,
+what changed between the releases, how a fix in metal is made and what the
+chip team must know are in the integration notes (`doc/integration.rst`).
 
 ![Release 1.2: the 25 spare clusters and their 40 um reach](runs/images/spares.png)
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Runs |
-| --- | --- | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | `release-1.0`, `release-1.1`, `release-1.2` |
-| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | `release-1.0`, `release-1.1`, `release-1.2` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | `release-1.0`, `release-1.1`, `release-1.2` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | `release-1.0`, `release-1.1`, `release-1.2` |
-| Data latency | at most 5 cycles | 3 | 3 | 3 | `release-1.0`, `release-1.1`, `release-1.2` |
-| Parity latency | at most 7 cycles | 5 | 5 | 5 | `release-1.0`, `release-1.1`, `release-1.2` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0`, `release-1.1`, `release-1.2` |
-| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | `power-1`, `release-1.1`, `signoff-10` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | `release-1.0`, `release-1.1`, `release-1.2` |
-| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | `release-1.0`, `release-1.1` |
-| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | `route-3`, `eco-1`, `spares-1` |
-| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | `release-1.1` |
-| Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | `release-1.2` |
-| Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | `spares-1` |
-| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | `release-1.1`, `release-1.2` |
-| Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | `route-3`, `release-1.2` |
-| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | `route-3`, `eco-1`, `spares-1` |
-| SLVT share | at most 32% | 0% | 0% | 0% | `release-1.0`, `release-1.1`, `release-1.2` |
-| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | `release-1.0`, `release-1.1`, `release-1.2` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0`, `release-1.1`, `release-1.2` |
-| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0`, `release-1.1`, `release-1.2` |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Runs |
+| --- | --- | --- | --- | --- | --- | --- |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | +66.4 ps, on the patched read path | `release-1.0` to `release-1.2`, `signoff-11` |
+| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | +9.80 ps | `release-1.0` to `release-1.2`, `signoff-11` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | met | `release-1.0` to `release-1.2`, `signoff-11` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | 0.988 | `release-1.0` to `release-1.2`, `signoff-11` |
+| Data latency | at most 5 cycles | 3 | 3 | 3 | 3 | `release-1.0` to `release-1.2`, `signoff-11` |
+| Parity latency | at most 7 cycles | 5 | 5 | 5 | 5 | `release-1.0` to `release-1.2`, `signoff-11` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0` to `release-1.2`, `signoff-11` |
+| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | 55.4 mW to budget; sign-off's 81.1 mW | `power-1`, `release-1.1`, `signoff-10`, `signoff-11` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | the same outline | `release-1.0` to `release-1.2`, `signoff-11` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | release 1.1's netlist with the patch | `release-1.0`, `release-1.1` |
+| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | none added, removed, moved or resized; 3 spares wired in | `route-3`, `eco-1`, `spares-1`, `metal-1` |
+| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | | `release-1.1` |
+| Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | | `release-1.2` |
+| Metal-only patch (release 1.3's own goals) | no cell added, removed, resized or moved, nets rerouted at most 12 (the 9 changed nets and a quarter more) | | | | 0, 0, 0, 0, 9 | `signoff-11` |
+| Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | 37.0 um at worst with the used spares counted as gone (every kind of the mix); 331 registers have no cluster with the mix's full counts within 40 um | `spares-1`, `metal-1` |
+| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2, the base layers and V0, V7, M8, V8 and M9 for release 1.3) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | all kept | `release-1.1`, `release-1.2`, `signoff-11` |
+| Masks made again | no target | | | | M1 to M7 and V1 to V6 (13); no other layer changed | `metal-1` |
+| Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | unchanged | `route-3`, `release-1.2` |
+| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | 0 router violations, no other net moved | `route-3`, `eco-1`, `spares-1`, `metal-1` |
+| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `release-1.0` to `release-1.2`, `signoff-11` |
+| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | as specified | `release-1.0` to `release-1.2`, `signoff-11` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0` to `release-1.2`, `signoff-11` |
+| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2`, `signoff-11` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS, 29 checks with the lock, figures recorded | `release-1.0` to `release-1.2`, `signoff-11` |
 
 ### Closed, open and weak
 
@@ -95,11 +106,27 @@ final DEF, its views compared with release 1.1's (`make
 spares-release-compare`, `make spares-netlist-compare`), the integration
 notes on fixes in metal, and its release run (`release-1.2`).
 
+Closed for release 1.3, in the working tree: the flag in the RTL, the
+reference model, the interface specification (register table and section
+Free-list low flag) and the bench (`free_low`, signed off inside
+`tables_and_free_low`, with a hit check and a cover property for each
+situation), the gate patch from release 1.2's nets onto three spares of `W3`
+with its derivation (block specification, section Release 1.3), the
+metal-only stage on release 1.2's routed database with its record (`metal-1`),
+its sign-off configuration with the frozen table, the kept layers and its
+goals, its views compared with release 1.2's, the reach with the used spares
+counted as gone, the netlist and route comparisons, DRC on every window that
+a changed wire crosses, the integration notes (section Release 1.3) and the
+reasons why no port sees mutant 105 (verification page). Its release run from
+a clean checkout and the tag are still to come.
+
 What stays open or weak, in every release unless stated:
 
 - Setup has about +70 ps at SS, on the sequencer's path into the seal queue's
-  occupancy counter, a chain of eight gates that no repair shortened. Hold has
-  +9.34 ps (release 1.0) and +9.80 ps (releases 1.1 and 1.2) at FF.
+  occupancy counter, a chain of eight gates that no repair shortened. In
+  release 1.3 the patched read path of `STATUS` bit 3 is the worst, at
+  +66.4 ps. Hold has +9.34 ps (release 1.0) and +9.80 ps (releases 1.1 to
+  1.3) at FF.
 - Sign-off's DRC on ASAP7 checks a fifth of the die's 10 um windows (124 of
   616), the same windows in every run unless `--seed` draws others. With five
   further draws (`make drc-seeds`), six runs took 304 of the 616 windows of
@@ -111,7 +138,9 @@ What stays open or weak, in every release unless stated:
   further seeds (2 to 7) passed and took 323 windows together, which hold 650
   of the 825 spare and tie cells and cells of 23 of the 25 clusters; no draw
   took a cell of `U1A` or `W4`, where only the router's own check ran (run
-  `release-1.2`). No metal fill is inserted, and the kit's
+  `release-1.2`). For release 1.3, the default draw took five of the six
+  windows that the patch's wires cross and seed 5 took all six, both passing
+  (run `metal-1`). No metal fill is inserted, and the kit's
   design-rule deck has no density rule.
 - The SRAM macros have a typical timing view alone, so every figure on their
   paths, the power and the IR drop are estimates (integration notes, sections
@@ -122,9 +151,21 @@ What stays open or weak, in every release unless stated:
   routing can fill, at the corners of the east units' bank b, although
   detailed routing ends clean.
 - Not covered by a test that sign-off runs: the same-cycle collisions, the two
-  mutant assertions (mutants 23 and 105 survive sign-off's check in both
-  releases), and release 1.1's saturation of `TLAST_ERRORS`, which takes a
-  million cycles and runs only in the bench's own builds (verification page).
+  mutant assertions (mutants 23 and 105 survive sign-off's check in every
+  release, and no port sees either within the interface specification), and
+  release 1.1's saturation of `TLAST_ERRORS`, which takes a million cycles and
+  runs only in the bench's own builds (verification page).
+- Release 1.3's bench checks that a `STATUS` read in the cycle of a segment
+  open agrees with `FREE_COUNT` read at the same distance, not which count it
+  returns, and a read in the cycle of a push cannot happen at the port. A push
+  and an open in one cycle are not swept for the flag. The four-state
+  simulator was not run on release 1.3's bench.
+- Release 1.3's patch changes 13 masks (M1 to M7, V1 to V6), since the router
+  took two of its nets to M7. Holding more masks would need the changed nets
+  routed with every other net held as fixed wiring (integration notes, section
+  Release 1.3). Cluster `W3` now holds one `NAND2x1`, `NOR2x1` and `OR2x2`, so
+  331 registers have no cluster with the mix's full counts within 40 um,
+  though every register still has every kind within reach.
 - Release 1.1's new wires add coupling beside a few nets that the ECO does not
   change, so the timing models of eight ports outside AXI4-Lite (scan ports and
   two ingest data bits) move by up to 2.8 ps, and one output transition by
@@ -181,7 +222,11 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make spares-views`, `make spares-own-checks`, `make spares-image` | Release 1.2's hand-off views in `build/spares/views/`, the project's own checks on its layout, and the picture of its clusters |
 | `make spares-reach`, `make spares-reach-bad` | Every register within 40 um of a full cluster, every spare input tied, and the check on two bad inputs |
 | `make spares-release-compare`, `make spares-netlist-compare`, `make spares-netlist-compare-bad` | Release 1.2's views against release 1.1's, and the netlist comparison on two bad inputs |
-| `make signoff` | Everything from a clean checkout to GDS and the views of the three releases, then `signoff run` and the project's own checks for each (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS` and `SPARES_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0, 1.1 and 1.2) |
+| `make metal-src`, `make metal-model-test`, `make metal-bench`, `make metal-sim`, `make metal-synth` | Release 1.3's sources (release 1.1's patches, then those in `metal/`, applied to a copy in `build/metal/src`), and the checks above on them |
+| `make metal` | Release 1.3's metal-only patch on release 1.2's routed database: DEF and GDS in `build/metal/pnr/final/`, the record of its changes in `build/metal/pnr/reports/metal_changes.rpt` |
+| `make metal-views`, `make metal-own-checks` | Release 1.3's hand-off views in `build/metal/views/`, and the project's own checks on its layout |
+| `make metal-reach`, `make metal-routes`, `make metal-release-compare`, `make metal-netlist-compare`, and each `-bad` target | Reach with the used spares counted as gone, the routes and the netlist against release 1.2's, the views against release 1.2's, and the checks on bad inputs |
+| `make signoff` | Everything from a clean checkout to GDS and the views of the four releases, then `signoff run` for each, two at a time, and the project's own checks for each (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS`, `SPARES_SIGNOFF_ARGS` and `METAL_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0, 1.1, 1.2 and 1.3) |
 | `make ci` | The CI steps below |
 
 The test command that CI runs is `bash .ci/run`. For release 1.0 it runs the
@@ -192,11 +237,15 @@ legal, every supply pin connected), equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed DEF, and the floorplan, SLVT, scan
 shift and reset checks. For release 1.1 it applies the patches in `eco/`, runs
 the patched reference model's tests and `signoff run
-signoff/ardmore_ecs_eco.toml --only lock,design,bench,coverage,mutants` on the
-patched copy. The ECO's layout is not built in CI, since its netlist is release
-1.0's with the new cones, whose equivalence sign-off proves in `make signoff`.
-For release 1.2 it runs `signoff run signoff/ardmore_ecs_spares.toml --only
-lock,design`, which compares the locked files and checks the design that the
-configuration names. Release 1.2 changes no RTL, so its bench, coverage and
-mutants are release 1.1's, and its layout is built and signed off only in
+signoff/ardmore_ecs_eco.toml --only lock,design` on the patched copy. Release
+1.1's bench, coverage and mutant checks moved from CI to `make signoff`, which
+runs them in every release run, to keep CI within 20 minutes. The ECO's layout
+is not built in CI, since its netlist is release 1.0's with the new cones,
+whose equivalence sign-off proves in `make signoff`. For release 1.2 it runs
+`signoff run signoff/ardmore_ecs_spares.toml --only lock,design`. Release 1.2
+changes no RTL, so its bench, coverage and mutants are release 1.1's. For
+release 1.3 it applies release 1.1's patches and those in `metal/` to a copy,
+runs the patched reference model's tests and `signoff run
+signoff/ardmore_ecs_metal.toml --only lock,design,bench,coverage,mutants` on
+it. The layouts of releases 1.2 and 1.3 are built and signed off only in
 `make signoff`. CI ends with a line `N passed, N failed`.
