@@ -591,3 +591,16 @@ metal-netlist-compare-bad:
 	@grep -q "^FAIL: pins that the patch names" $(METAL_BAD)/netlist/held.log || \
 	  { echo "metal-netlist-compare-bad: the held case failed, but not on the patch's pin"; exit 1; }
 	@echo "metal-netlist-compare-bad: both bad inputs failed, as they should"
+
+# Picture of release 1.3's patch on its layout, committed under runs/images
+.PHONY: metal-image
+metal-image: $(METAL_FINAL_DEF)
+	mkdir -p build/metal/images build/metal/logs
+	LEF_FILES="$(PNR_LEFS)" OLD_DEF=$(SPARES_FINAL_DEF) NEW_DEF=$(METAL_FINAL_DEF) \
+	  OUT_FILE=build/metal/images/patch.png \
+	  $(PNR_KLAYOUT) -zz -r scripts/patch_picture.py \
+	  > build/metal/logs/patch_picture.log 2>&1 || { tail -20 build/metal/logs/patch_picture.log; exit 1; }
+	cat build/metal/logs/patch_picture.log
+	magick build/metal/images/patch.png -colors 256 build/metal/images/patch_small.png
+	cp build/metal/images/patch_small.png runs/images/metal.png
+
