@@ -251,10 +251,10 @@ open and just after a push) is a hit check that fails the run when it is not
 reached, because sign-off's build has no probes. The bench's own builds add a
 cover property for each, and one for the read in the open's own cycle.
 
-In the bench's builds, release 1.3's runs at four engines and ``r2``,
+In the bench's builds, release 1.3's 16 runs at four engines and ``r2``,
 ``r4``, ``recovery``, ``framing``, ``error_clear``, ``error_saturation`` and
-``free_low`` at two engines pass in Verilator. The four-state simulator was
-not run on release 1.3. Sign-off's bench, coverage and mutant checks pass on
+``free_low`` at two engines pass in Verilator and in the four-state simulator
+(``make metal-bench``, ``make metal-sim``). Sign-off's bench, coverage and mutant checks pass on
 the patched RTL (run ``release-1.3``): 98.4% of lines and 98.4% of branches,
 and mutants 29 of 30 and 19 of 20, with the survivors 23 and 105 (section
 Surviving mutants).

@@ -158,8 +158,7 @@ What stays open or weak, in every release unless stated:
 - Release 1.3's bench checks that a `STATUS` read in the cycle of a segment
   open agrees with `FREE_COUNT` read at the same distance, not which count it
   returns, and a read in the cycle of a push cannot happen at the port. A push
-  and an open in one cycle are not swept for the flag. The four-state
-  simulator was not run on release 1.3's bench.
+  and an open in one cycle are not swept for the flag.
 - Release 1.3's patch changes 13 masks (M1 to M7, V1 to V6), since the router
   took two of its nets to M7. Holding more masks would need the changed nets
   routed with every other net held as fixed wiring (integration notes, section
