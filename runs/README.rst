@@ -309,3 +309,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,811
      - `signoff-11.rst <signoff-11.rst>`_
+   * - ``release-1.3``
+     - ``bb5ff06`` (tag ``v1.3``)
+     - ``make signoff METAL_SIGNOFF_ARGS=--release`` from a clean checkout: releases 1.0 to 1.3 SIGNOFF PASS, release 1.3 with nothing open, own checks pass on all four; DRC seed 15 takes cluster ``W4``
+     - +66.4
+     - 0
+     - +9.80
+     - 0
+     - 0
+     - 29,811
+     - `release-1.3.rst <release-1.3.rst>`_

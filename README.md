@@ -24,8 +24,7 @@ release 1.1's routed layout and changes nothing else, so that a later fix can
 be made in the metal layers alone: commit `9eccdb2`, tagged `v1.2` (run
 `release-1.2`). Release 1.3 adds the free-list low flag `FREE_LOW` in
 `STATUS[3]`, made in the metal layers alone with three of release 1.2's spare
-cells. It is signed off in the working tree (run `signoff-11`), and its
-release run from a clean checkout has not been made yet. The RTL,
+cells: commit `bb5ff06`, tagged `v1.3` (run `release-1.3`). The RTL,
 testbench, constraints and layout scripts of release 1.0 are unchanged.
 Release 1.1's changes to the RTL, the bench and the reference model are
 patches in `eco/`, which `make` applies to a copy, and the ECO is a script on
@@ -35,48 +34,50 @@ database (`spares/`, run `spares-1`). Release 1.3's changes are patches in
 (`metal/patch.txt`) that a script makes on release 1.2's database (run
 `metal-1`).
 
-From a clean checkout of `9eccdb2`, `make signoff` rebuilt release 1.0 and
+From a clean checkout of `bb5ff06`, `make signoff` rebuilt release 1.0 and
 signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
-layout and signed it off under `signoff/ardmore_ecs_eco.toml`, then added the
-spares and signed release 1.2 off under `signoff/ardmore_ecs_spares.toml`.
-All three gave SIGNOFF PASS, release 1.2 with `--release` (run
-`release-1.2`). Release 1.3's configuration, `signoff/ardmore_ecs_metal.toml`,
-gave SIGNOFF PASS on the layout of run `metal-1` (run `signoff-11`), and
-`make signoff` now builds and signs off all four releases. The configurations
-of releases 1.1 to 1.3 include the same locked limits and add a frozen table
-and their own goals. The figures below come from the runs in the last column,
-and every run is listed in [runs/README.rst](runs/README.rst). The hand-off,
-what changed between the releases, how a fix in metal is made and what the
-chip team must know are in the integration notes (`doc/integration.rst`).
+layout (`signoff/ardmore_ecs_eco.toml`), added the spares
+(`signoff/ardmore_ecs_spares.toml`) and made the metal patch
+(`signoff/ardmore_ecs_metal.toml`), and signed each off, two at a time. The
+last three include the same locked limits and add a frozen table and their
+own goals. All four gave SIGNOFF PASS, release 1.3 with `--release`, and every
+own check passed on all four layouts (run `release-1.3`). The commits after
+`bb5ff06` change documents and records only. The figures below come from the
+runs in the last column, and every run is listed in
+[runs/README.rst](runs/README.rst). The hand-off, what changed between the
+releases, how a fix in metal is made and what the chip team must know are in
+the integration notes (`doc/integration.rst`).
 
 ![Release 1.2: the 25 spare clusters and their 40 um reach](runs/images/spares.png)
 
+![Release 1.3: the three spares of cluster W3 and the patch's nine nets by layer](runs/images/metal.png)
+
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Runs |
 | --- | --- | --- | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | +66.4 ps, on the patched read path | `release-1.0` to `release-1.2`, `signoff-11` |
-| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | +9.80 ps | `release-1.0` to `release-1.2`, `signoff-11` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | met | `release-1.0` to `release-1.2`, `signoff-11` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | 0.988 | `release-1.0` to `release-1.2`, `signoff-11` |
-| Data latency | at most 5 cycles | 3 | 3 | 3 | 3 | `release-1.0` to `release-1.2`, `signoff-11` |
-| Parity latency | at most 7 cycles | 5 | 5 | 5 | 5 | `release-1.0` to `release-1.2`, `signoff-11` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0` to `release-1.2`, `signoff-11` |
+| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | +66.4 ps, on the patched read path | `release-1.0` to `release-1.3` |
+| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | +9.80 ps | `release-1.0` to `release-1.3` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | met | `release-1.0` to `release-1.3` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | 0.988 | `release-1.0` to `release-1.3` |
+| Data latency | at most 5 cycles | 3 | 3 | 3 | 3 | `release-1.0` to `release-1.3` |
+| Parity latency | at most 7 cycles | 5 | 5 | 5 | 5 | `release-1.0` to `release-1.3` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0` to `release-1.3` |
 | Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | 55.4 mW to budget; sign-off's 81.1 mW | `power-1`, `release-1.1`, `signoff-10`, `signoff-11` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | the same outline | `release-1.0` to `release-1.2`, `signoff-11` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | the same outline | `release-1.0` to `release-1.3` |
 | Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | release 1.1's netlist with the patch | `release-1.0`, `release-1.1` |
 | Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | none added, removed, moved or resized; 3 spares wired in | `route-3`, `eco-1`, `spares-1`, `metal-1` |
 | ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | | `release-1.1` |
 | Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | | `release-1.2` |
-| Metal-only patch (release 1.3's own goals) | no cell added, removed, resized or moved, nets rerouted at most 12 (the 9 changed nets and a quarter more) | | | | 0, 0, 0, 0, 9 | `signoff-11` |
+| Metal-only patch (release 1.3's own goals) | no cell added, removed, resized or moved, nets rerouted at most 12 (the 9 changed nets and a quarter more) | | | | 0, 0, 0, 0, 9 | `release-1.3` |
 | Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | 37.0 um at worst with the used spares counted as gone (every kind of the mix); 331 registers have no cluster with the mix's full counts within 40 um | `spares-1`, `metal-1` |
-| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2, the base layers and V0, V7, M8, V8 and M9 for release 1.3) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | all kept | `release-1.1`, `release-1.2`, `signoff-11` |
+| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2, the base layers and V0, V7, M8, V8 and M9 for release 1.3) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | all kept | `release-1.1` to `release-1.3` |
 | Masks made again | no target | | | | M1 to M7 and V1 to V6 (13); no other layer changed | `metal-1` |
 | Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | unchanged | `route-3`, `release-1.2` |
 | Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | 0 router violations, no other net moved | `route-3`, `eco-1`, `spares-1`, `metal-1` |
-| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `release-1.0` to `release-1.2`, `signoff-11` |
-| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | as specified | `release-1.0` to `release-1.2`, `signoff-11` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0` to `release-1.2`, `signoff-11` |
-| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2`, `signoff-11` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS, 29 checks with the lock, figures recorded | `release-1.0` to `release-1.2`, `signoff-11` |
+| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `release-1.0` to `release-1.3` |
+| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | as specified | `release-1.0` to `release-1.3` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0` to `release-1.3` |
+| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2`, `release-1.3` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0` to `release-1.3` |
 
 ### Closed, open and weak
 
@@ -106,7 +107,7 @@ final DEF, its views compared with release 1.1's (`make
 spares-release-compare`, `make spares-netlist-compare`), the integration
 notes on fixes in metal, and its release run (`release-1.2`).
 
-Closed for release 1.3, in the working tree: the flag in the RTL, the
+Closed for release 1.3: the flag in the RTL, the
 reference model, the interface specification (register table and section
 Free-list low flag) and the bench (`free_low`, signed off inside
 `tables_and_free_low`, with a hit check and a cover property for each
@@ -117,8 +118,8 @@ its sign-off configuration with the frozen table, the kept layers and its
 goals, its views compared with release 1.2's, the reach with the used spares
 counted as gone, the netlist and route comparisons, DRC on every window that
 a changed wire crosses, the integration notes (section Release 1.3) and the
-reasons why no port sees mutant 105 (verification page). Its release run from
-a clean checkout and the tag are still to come.
+reasons why no port sees mutant 105 (verification page), and its release run
+(`release-1.3`).
 
 What stays open or weak, in every release unless stated:
 
@@ -137,8 +138,10 @@ What stays open or weak, in every release unless stated:
   check ran (run `release-1.1`). For release 1.2, the default draw and six
   further seeds (2 to 7) passed and took 323 windows together, which hold 650
   of the 825 spare and tie cells and cells of 23 of the 25 clusters; no draw
-  took a cell of `U1A` or `W4`, where only the router's own check ran (run
-  `release-1.2`). For release 1.3, the default draw took five of the six
+  took a cell of `U1A` or `W4` (run `release-1.2`). On release 1.3's layout,
+  whose cells are release 1.2's, seed 15 took all of `W4` and passed, but none
+  of seeds 9 to 27 took a cell of `U1A`, where only the router's own check ran
+  (run `release-1.3`). For release 1.3, the default draw took five of the six
   windows that the patch's wires cross and seed 5 took all six, both passing
   (run `metal-1`). No metal fill is inserted, and the kit's
   design-rule deck has no density rule.
