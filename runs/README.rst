@@ -311,7 +311,7 @@ standard-cell and macro area in um2.
      - `signoff-11.rst <signoff-11.rst>`_
    * - ``release-1.3``
      - ``bb5ff06`` (tag ``v1.3``)
-     - ``make signoff METAL_SIGNOFF_ARGS=--release`` from a clean checkout: releases 1.0 to 1.3 SIGNOFF PASS, release 1.3 with nothing open, own checks pass on all four; DRC seed 15 takes cluster ``W4``
+     - ``make signoff METAL_SIGNOFF_ARGS=--release`` from a clean checkout: releases 1.0 to 1.3 SIGNOFF PASS, release 1.3 with nothing open, own checks pass on all four; DRC seeds 15 and 34 take cluster ``W4`` and 10 of ``U1A``'s 33 cells
      - +66.4
      - 0
      - +9.80

@@ -182,16 +182,19 @@ were drawn on release 1.3's layout, whose cells are release 1.2's. For each
 seed from 9 to 27 the drawn windows were compared with the clusters' cells
 once sign-off had clipped them, and the run was kept only where it took a
 cluster not yet drawn. Seed 15 took all 33 cells of ``W4`` and passed (``drc
-3 of 3 items passed``). None of the 19 seeds took a cell of ``U1A``, so
-``U1A`` remains checked by the router's own DRC alone (0 violations, run
-``spares-1``).
+3 of 3 items passed``). None of seeds 9 to 27 took a cell of ``U1A``, whose
+cells lie in two windows, at (180, 20) and (190, 20) um. After the release
+run, seeds 28 to 34 were drawn the same way, and seed 34 took the window at
+(190, 20) um with 10 of ``U1A``'s 33 cells, and passed. The other 23 cells
+of ``U1A`` lie in a window that no draw of any release has taken, and only
+the router's own DRC checked them (0 violations, run ``spares-1``).
 
 Not checked, and why
 --------------------
 
 - DRC: sign-off draws 124 of the 616 windows a run. The windows that the
-  patch crosses were all drawn. ``U1A``'s cells were never drawn in any
-  release.
+  patch crosses were all drawn. 23 of ``U1A``'s 33 cells lie in a window at
+  (180, 20) um that no draw took.
 - LVS: the kit has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 - The patch's masks: 13 layers changed (M1 to M7, V1 to V6), since the router

@@ -139,8 +139,9 @@ What stays open or weak, in every release unless stated:
   further seeds (2 to 7) passed and took 323 windows together, which hold 650
   of the 825 spare and tie cells and cells of 23 of the 25 clusters; no draw
   took a cell of `U1A` or `W4` (run `release-1.2`). On release 1.3's layout,
-  whose cells are release 1.2's, seed 15 took all of `W4` and passed, but none
-  of seeds 9 to 27 took a cell of `U1A`, where only the router's own check ran
+  whose cells are release 1.2's, seed 15 took all of `W4` and seed 34 took 10
+  of `U1A`'s 33 cells, and both passed. The other 23 cells of `U1A` lie in a
+  window that none of 34 draws took, where only the router's own check ran
   (run `release-1.3`). For release 1.3, the default draw took five of the six
   windows that the patch's wires cross and seed 5 took all six, both passing
   (run `metal-1`). No metal fill is inserted, and the kit's
