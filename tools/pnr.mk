@@ -5,6 +5,8 @@ LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
 
 PNR_DIR := build/pnr
+PNR_FLOW_DIR ?= flow
+PNR_LIMITS ?= signoff/ardmore_ecs.limits.toml
 PNR_RESULTS := $(PNR_DIR)/results
 PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= build/synth/ardmore_ecs.v
@@ -16,7 +18,7 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(PNR_FLOW_DIR)/config.mk \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
@@ -45,26 +47,26 @@ route: grt $(PNR_RESULTS)/5_route.def
 final: route $(PNR_FINAL)/6_final.def $(PNR_FINAL)/6_final.gds
 
 # Stages, each started from the database of the one before
-$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) flow/config.mk
+$(PNR_RESULTS)/1_synth.odb: $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOW_DIR)/config.mk
 	mkdir -p $(PNR_RESULTS) $(PNR_DIR)/logs
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(PNR_SDC))" > $(PNR_RESULTS)/1_2_yosys.sdc
 	$(PNR_FLOW) do-1_synth
 
-$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl \
-		flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_RESULTS)/1_synth.odb $(PNR_FLOW_DIR)/floorplan.tcl $(PNR_FLOW_DIR)/pins.tcl \
+		$(PNR_FLOW_DIR)/fastroute.tcl $(PNR_FLOW_DIR)/macro_place.tcl $(PNR_FLOW_DIR)/pdn.tcl $(PNR_FLOW_DIR)/scan_swap.tcl
 	$(PNR_FLOW) do-floorplan
 
-$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl \
-		flow/pre_detail_place.tcl flow/report_place.tcl
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_FLOW_DIR)/scan_stitch.tcl \
+		$(PNR_FLOW_DIR)/pre_detail_place.tcl $(PNR_FLOW_DIR)/report_place.tcl
 	$(PNR_FLOW) do-place
 
-$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_taps.tcl \
-		flow/post_cts.tcl flow/scan_restitch.tcl flow/report_sram_hold.tcl flow/report_hold_buffers.tcl
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_FLOW_DIR)/pre_cts.tcl $(PNR_FLOW_DIR)/clock_taps.tcl \
+		$(PNR_FLOW_DIR)/post_cts.tcl $(PNR_FLOW_DIR)/scan_restitch.tcl $(PNR_FLOW_DIR)/report_sram_hold.tcl $(PNR_FLOW_DIR)/report_hold_buffers.tcl
 	$(PNR_FLOW) do-cts
 
-$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb flow/fastroute.tcl flow/post_grt.tcl flow/report_route.tcl \
-		flow/report_hold_buffers.tcl
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_FLOW_DIR)/fastroute.tcl $(PNR_FLOW_DIR)/post_grt.tcl $(PNR_FLOW_DIR)/report_route.tcl \
+		$(PNR_FLOW_DIR)/report_hold_buffers.tcl
 	rm -f $(PNR_DIR)/reports/congestion*.rpt
 	$(PNR_FLOW) do-5_1_grt
 
@@ -106,7 +108,7 @@ pnr-routed-image: $(PNR_FINAL)/6_final.def
 pnr-images: $(PNR_RESULTS)/5_1_grt.def
 	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$< IMAGE_NAME=grt IMAGE_DIR=$(PNR_DIR)/images \
 	  QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit flow/save_images.tcl \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_FLOW_DIR)/save_images.tcl \
 	  > $(PNR_DIR)/logs/images.log 2>&1 || { tail -20 $(PNR_DIR)/logs/images.log; exit 1; }
 	cat $(PNR_DIR)/images/grt_congestion.rpt
 
@@ -115,6 +117,6 @@ FLOORPLAN_DEF ?= $(PNR_RESULTS)/3_place.def
 FLOORPLAN_CHAINS ?= $(PNR_RESULTS)/scan_chains_place.txt
 floorplan-check: $(FLOORPLAN_DEF)
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$< CHECK_UNCHAINED='$(FLOORPLAN_UNCHAINED)' \
-	  CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_CONFIG=flow/config.mk \
-	  CHECK_LIMITS=signoff/ardmore_ecs.limits.toml \
+	  CHECK_CHAINS=$(FLOORPLAN_CHAINS) CHECK_CONFIG=$(PNR_FLOW_DIR)/config.mk \
+	  CHECK_LIMITS=$(PNR_LIMITS) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

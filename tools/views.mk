@@ -16,6 +16,8 @@ VIEWS_CHAINS ?= build/pnr/results/scan_chains.txt
 VIEWS_ESTIMATE ?= 0
 VIEWS_DIR ?= build/views
 VIEWS_VT ?= LVT RVT
+# Constraints of the release: constraints/ardmore_ecs, or constraints/ardmore_ecs_1g2 for the 1.2 GHz grade
+VIEWS_CONSTRAINTS ?= constraints/$(TOP)
 VIEWS_UNCHAINED ?=
 
 # Kit files
@@ -115,14 +117,14 @@ $(VIEWS_SPEF): $(VIEWS_DEF) scripts/views/write_spef.tcl | $(VIEWS_LOGS)
 # Timing model of each corner, in a session of its own
 # With both corners loaded, the fast model takes the slow clock-to-output delays. The parent adds its own driver
 # to every input, so the constraints are read without theirs.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) constraints/$(TOP)_func.sdc scripts/views/write_liberty.tcl \
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_CONSTRAINTS)_func.sdc scripts/views/write_liberty.tcl \
 		| $(VIEWS_LOGS)
 	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_LIBS="$(call views_libs,$(views_corner_$*))" \
-	  VIEWS_SDC=constraints/$(TOP)_func.sdc VIEWS_CORNER=$* VIEWS_LIB=$@ SDC_NO_DRIVING_CELL=1 \
+	  VIEWS_SDC=$(VIEWS_CONSTRAINTS)_func.sdc VIEWS_CORNER=$* VIEWS_LIB=$@ SDC_NO_DRIVING_CELL=1 \
 	  $(call views_session,write_liberty.tcl,lib_$*)
 
 # Constraints of each mode, with both corners loaded
-$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) scripts/views/write_sdc.tcl \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_CONSTRAINTS)_%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) scripts/views/write_sdc.tcl \
 		| $(VIEWS_LOGS)
 	@VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_SLOW_LIBS="$(call views_libs,SS)" \
 	  VIEWS_FAST_LIBS="$(call views_libs,FF)" VIEWS_SDC=$< VIEWS_SDC_OUT=$@ \
@@ -198,7 +200,7 @@ views-check-lib: | $(VIEWS_LOGS) $(VIEWS_WORK)
 
 # Port timing of the flat netlist at each corner, one session a corner, both at once
 views_flat = VIEWS_TOP=$(TOP) VIEWS_LIBS="$(call views_libs,$(views_corner_$(1)))" VIEWS_NETLIST=$(VIEWS_NETLIST) \
-	VIEWS_SPEF=$(VIEWS_FLAT_SPEF_$(views_corner_$(1))) VIEWS_SDC=constraints/$(TOP)_func.sdc SDC_NO_DRIVING_CELL=1 \
+	VIEWS_SPEF=$(VIEWS_FLAT_SPEF_$(views_corner_$(1))) VIEWS_SDC=$(VIEWS_CONSTRAINTS)_func.sdc SDC_NO_DRIVING_CELL=1 \
 	VIEWS_FLAT_TSV=$(VIEWS_WORK)/flat_$(1).tsv $(VIEWS_STA) -no_init -exit scripts/views/flat_ports.tcl \
 	> $(VIEWS_LOGS)/flat_$(1).log 2>&1
 
@@ -216,7 +218,7 @@ views-check-models: | $(VIEWS_LOGS)
 	  lib=$$([ $$corner = ss ] && echo $(VIEWS_CHECK_LIB_SS) || echo $(VIEWS_CHECK_LIB_FF)); \
 	  log=$(VIEWS_LOGS)/check_models_$$corner.log; \
 	  python3 scripts/views/compare_models.py --lib $$lib --flat $(VIEWS_WORK)/flat_$$corner.tsv \
-	    --sdc constraints/$(TOP)_func.sdc --corner $${corner^^} --limit $(VIEWS_MODEL_LIMIT) > $$log 2>&1 \
+	    --sdc $(VIEWS_CONSTRAINTS)_func.sdc --corner $${corner^^} --limit $(VIEWS_MODEL_LIMIT) > $$log 2>&1 \
 	    || { failed=1; echo "views: check check_models_$$corner failed, log in $$log"; }; \
 	  grep -E '^(pass|FAIL|views):' $$log; \
 	done; \
