@@ -604,3 +604,67 @@ metal-image: $(METAL_FINAL_DEF)
 	magick build/metal/images/patch.png -colors 256 build/metal/images/patch_small.png
 	cp build/metal/images/patch_small.png runs/images/metal.png
 
+
+# Release 2.0: the 1.2 GHz grade of release 1.3, built through the whole flow again from its own sources:
+# rtl_1g2/ (release 1.3's RTL as whole files, with the grade's timing changes), constraints/ardmore_ecs_1g2_*.sdc,
+# flow_1g2/ and design_1g2.json. Each step runs this Makefile's own rule for release 1.0 in a make of its own,
+# with the grade's sources and build folder build/1g2. The bench is release 1.3's, built from its patched copy
+# (make metal-src), run against the grade's RTL.
+GRADE_DIR := build/1g2
+GRADE_RTL := $(sort $(wildcard rtl_1g2/*.sv))
+GRADE_SYNTH_VT ?= LVT RVT SLVT
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1g2.toml
+GRADE_FINAL_DEF := $(GRADE_DIR)/pnr/final/6_final.def
+GRADE_FINAL_NETLIST := $(GRADE_DIR)/pnr/results/6_final.v
+GRADE_FINAL_CHAINS := $(GRADE_DIR)/pnr/results/scan_chains.txt
+GRADE_VARS = RTL_FILES="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=constraints/$(TOP)_1g2_func.sdc \
+	SYNTH_VT="$(GRADE_SYNTH_VT)" EQ_DIR=$(GRADE_DIR)/eq PNR_DIR=$(GRADE_DIR)/pnr PNR_FLOW_DIR=flow_1g2 \
+	PNR_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PNR_SDC=constraints/$(TOP)_1g2_flow.sdc \
+	PNR_LIMITS=signoff/$(TOP)_1g2.limits.toml PLACED_NETLIST=$(GRADE_DIR)/pnr/results/3_place.v \
+	PLACED_DEF=$(GRADE_DIR)/pnr/results/3_place.def PLACED_VERILOG=$(GRADE_DIR)/pnr/results/3_place.v \
+	CHECK_VT="LVT RVT SLVT" ECO_SYNTHESIS=1 METAL_SYNTHESIS=1
+GRADE_STEPS := synth sdc-check equiv-synth floorplan place cts grt route final equiv-placed pnr-images \
+	pnr-routed-image vt-share floorplan-check
+.PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-bench grade-lint ci-grade-signoff-function ci-grade-early
+
+$(addprefix grade-,$(GRADE_STEPS)): grade-%:
+	$(MAKE) --no-print-directory $* $(GRADE_VARS)
+
+grade-lint:
+	$(MAKE) --no-print-directory lint RTL_FILES="$(GRADE_RTL)"
+
+# The locked bench of release 1.3 against the grade's RTL, at 4 and at 2 engines and the grade's period
+grade-bench: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) bench bench-n2 RTL_FILES="$(abspath $(GRADE_RTL))" \
+	  BENCH_DIR=build/tb_1g2 BENCH_PERIOD_NS=0.833
+
+ci-grade-signoff-function: $(METAL_STAMP)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/grade_function
+
+# The grade's constraints and taps on its placed design
+ci-grade-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_DIR)/pnr/results/3_place.def --out $(CI_DIR)/grade_early
+
+# Release 2.0's hand-off views and the project's own checks on its layout
+GRADE_CHECK_DIR := $(GRADE_DIR)/checks
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_VIEWS_ARGS = $(GRADE_VARS) VIEWS_ODB=$(GRADE_DIR)/pnr/results/6_final.odb VIEWS_DIR=$(GRADE_VIEWS_DIR) \
+	VIEWS_CHAINS=$(GRADE_FINAL_CHAINS) VIEWS_VT="LVT RVT SLVT" VIEWS_CONSTRAINTS=constraints/$(TOP)_1g2
+.PHONY: grade-views grade-own-checks
+
+grade-views: grade-final
+	$(MAKE) --no-print-directory views $(GRADE_VIEWS_ARGS)
+
+grade-own-checks: grade-final
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GRADE_FINAL_NETLIST) SCAN_CHAINS=$(GRADE_FINAL_CHAINS) \
+	  CHECK_DIR=$(GRADE_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(GRADE_RTL)" \
+	  RESET_SYNTH_NETLIST=$(GRADE_DIR)/synth/$(TOP).v RESET_PLACED_NETLIST=$(GRADE_FINAL_NETLIST) \
+	  CHECK_DIR=$(GRADE_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(GRADE_FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check $(GRADE_VARS) FLOORPLAN_DEF=$(GRADE_FINAL_DEF) \
+	  FLOORPLAN_CHAINS=$(GRADE_FINAL_CHAINS) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(GRADE_VIEWS_DIR) || failed=1; \
+	echo "release 2.0 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed

@@ -1,0 +1,88 @@
+# Macro placement
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# Collect the accumulator banks by engine and slot
+set banks {}
+set engines {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeram_256x64"} {
+    set seal_inst $name
+    continue
+  }
+  if {$master ne "fakeram7_256x256"} {
+    continue
+  }
+  if {![regexp {engine\D*(\d+)} $name -> engine] ||
+      ![regexp {bank(\d*)_([ab])\M} $name -> slot side]} {
+    utl::error FLW 901 "Cannot tell engine and bank of $name."
+  }
+  if {$slot eq ""} {
+    set slot 0
+  }
+  lappend banks [list $name $engine $slot $side]
+  if {$engine ni $engines} {
+    lappend engines $engine
+  }
+}
+set engine_count [llength $engines]
+if {[llength $banks] != 8} {
+  utl::error FLW 902 "Expected 8 accumulator banks, found [llength $banks]."
+}
+
+# Place each parity slot's pair as one unit
+# Slot j sits in column j mod 2 of the south row (j < 2) or the north row.
+# Bank a is mirrored so that both banks face the channel between them. Each
+# row is flipped so that the read data pins, and with them the parity
+# registers, lie next to the centre band, whose tracks then share the parity
+# buses with M6 over the banks.
+foreach bank $banks {
+  lassign $bank name engine slot side
+  set parity_slot [expr {$engine + $slot * $engine_count}]
+  set column [expr {$parity_slot % 2}]
+  set north [expr {$parity_slot >= 2}]
+  set x $::fp(unit_x$column)
+  if {$side eq "b"} {
+    set x [expr {$x + $::fp(bank_w) + $::fp(channel)}]
+  }
+  if {$north} {
+    set y $::fp(north_ly)
+    set orient [expr {$side eq "a" ? "MY" : "R0"}]
+  } else {
+    set y $::fp(core_ly)
+    set orient [expr {$side eq "a" ? "R180" : "MX"}]
+  }
+  puts "Macro $name: slot $parity_slot bank $side at ($x, $y) $orient"
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+
+  # Thin out the cells in front of the bank's pins
+  # Placement packed the engine's logic within a few microns of bank b's
+  # pins, where the 522 pin wires need the routing.
+  set box [[$block findInst $name] getBBox]
+  set low [ord::dbu_to_microns [$box yMin]]
+  set high [ord::dbu_to_microns [$box yMax]]
+  if {$side eq "a"} {
+    set edge [expr {[ord::dbu_to_microns [$box xMax]] + $::fp(halo)}]
+    set far [expr {$edge + $::fp(pin_strip)}]
+  } else {
+    set far [expr {[ord::dbu_to_microns [$box xMin]] - $::fp(halo)}]
+    set edge [expr {$far - $::fp(pin_strip)}]
+  }
+  create_blockage -region [list $edge $low $far $high] -max_density $::fp(pin_strip_density)
+}
+
+# Place the seal queue with its pins facing east
+if {![info exists seal_inst]} {
+  utl::error FLW 903 "No seal queue macro found."
+}
+puts "Macro $seal_inst: seal queue at ($::fp(seal_x), $::fp(seal_y)) MY"
+place_macro -macro_name $seal_inst -location [list $::fp(seal_x) $::fp(seal_y)] -orientation MY
+
+# Fix every macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}

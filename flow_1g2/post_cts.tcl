@@ -1,0 +1,24 @@
+# Clock taps and timing repair after the clock tree
+
+source [file join [file dirname [info script]] clock_taps.tcl]
+detailed_placement
+
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# Count the port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+
+# Report SRAM hold before repair
+source [file join [file dirname [info script]] report_sram_hold.tcl]
+
+# Repair setup and hold
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+detailed_placement
+check_placement -verbose
+
+# Count the hold buffers at the banks
+set ::hold_buffer_stage 4_cts
+source [file join [file dirname [info script]] report_hold_buffers.tcl]
