@@ -6,6 +6,7 @@ EQ_DIR ?= build/eq
 SYNTH_VT ?= LVT RVT
 SYNTH_THREADS ?= 4
 SYNTH_SDC ?= constraints/ardmore_ecs_func.sdc
+SDC_CHECK_FILES ?= constraints/ardmore_ecs_func.sdc constraints/ardmore_ecs_shift.sdc constraints/ardmore_ecs_flow.sdc
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST ?= build/pnr/results/3_place.v
 EQ_VT ?= LVT RVT SLVT
@@ -37,7 +38,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # Check both modes' constraints and the flow's on the netlist
 sdc-check: $(SYNTH_NETLIST)
-	@for sdc in constraints/ardmore_ecs_func.sdc constraints/ardmore_ecs_shift.sdc constraints/ardmore_ecs_flow.sdc; do \
+	@for sdc in $(SDC_CHECK_FILES); do \
 	  NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) VT="$(SYNTH_VT)" SDC=$(CURDIR)/$$sdc FLOW_HOME=$(FLOW_HOME) \
 	    sta -no_init -exit constraints/check_constraints.tcl > $(SYNTH_DIR)/$$(basename $$sdc .sdc)_check.log 2>&1; \
 	  status=$$?; grep -E "^check_constraints|^Warning|^Error" $(SYNTH_DIR)/$$(basename $$sdc .sdc)_check.log; \
