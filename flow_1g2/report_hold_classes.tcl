@@ -70,6 +70,10 @@ foreach buffer $buffers {
     set class [path_class [lindex $paths 0]]
   }
   incr count($class)
+  if {[llength $paths]} {
+    lappend ends($class) [get_full_name [get_property [lindex $paths 0] endpoint]]
+    lappend starts($class) [get_full_name [get_property [lindex $paths 0] startpoint]]
+  }
   if {![info exists example($class)]} {
     set path [lindex $paths 0]
     set example($class) "$name: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
@@ -90,12 +94,14 @@ foreach buffer $buffers {
 # Report the classes
 set total 0
 set near_total 0
-puts [format "%-16s %8s %14s" class buffers "near a macro"]
+puts [format "%-16s %8s %14s %6s %6s" class buffers "near a macro" starts ends]
 foreach class [concat {scan_shift between_clocks sram} [lsort [array names count "port_in *"]] \
     {port_out other unconstrained}] {
   set n [expr {[info exists count($class)] ? $count($class) : 0}]
   set m [expr {[info exists near($class)] ? $near($class) : 0}]
-  puts [format "%-16s %8d %14d" $class $n $m]
+  set start_count [expr {[info exists starts($class)] ? [llength [lsort -unique $starts($class)]] : 0}]
+  set end_count [expr {[info exists ends($class)] ? [llength [lsort -unique $ends($class)]] : 0}]
+  puts [format "%-16s %8d %14d %6d %6d" $class $n $m $start_count $end_count]
   incr total $n
   incr near_total $m
 }

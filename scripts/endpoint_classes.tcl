@@ -1,18 +1,32 @@
-# Setup endpoints by class
+# Endpoints by class, setup or hold
 
 # Load the layout with the sign-off run's parasitics
 suppress_message STA 1212
 foreach lib $::env(CLASS_LIBS) {
   read_liberty $lib
 }
-read_db $::env(CLASS_ODB)
-read_spef $::env(CLASS_SPEF)
+if {[info exists ::env(CLASS_ODB)]} {
+  read_db $::env(CLASS_ODB)
+} else {
+  foreach lef $::env(CLASS_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CLASS_DEF)
+}
 source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {[info exists ::env(CLASS_SPEF)]}]
 foreach sdc $::env(CLASS_SDC) {
   source $sdc
 }
-set_propagated_clock [all_clocks]
+
+# Take extracted wires where given, else estimate them from the placement
+if {[info exists ::env(CLASS_SPEF)]} {
+  read_spef $::env(CLASS_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $::env(CLASS_SET_RC)
+  estimate_parasitics -placement
+}
 
 # Times are in the libraries' unit, ps
 set threshold $::env(CLASS_BELOW_PS)
@@ -59,7 +73,19 @@ proc end_class {path} {
 }
 
 # Collect every endpoint below the threshold
-set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+set delay [expr {[info exists ::env(CLASS_DELAY)] ? $::env(CLASS_DELAY) : "max"}]
+if {[info exists ::env(CLASS_CORNER)]} {
+  set corner_args [list -corner $::env(CLASS_CORNER)]
+} else {
+  set corner_args {}
+}
+# Narrow to paths between cells that match patterns, such as a loop's registers
+foreach {variable option} {CLASS_FROM -from CLASS_TO -to} {
+  if {[info exists ::env($variable)]} {
+    lappend corner_args $option [get_cells $::env($variable)]
+  }
+}
+set paths [find_timing_paths -path_delay $delay {*}$corner_args -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $threshold -sort_by_slack]
 set classes {}
 set report [open $::env(CLASS_LIST) w]
@@ -77,6 +103,27 @@ foreach path $paths {
 }
 close $report
 
+# Write the instances along the worst paths, for pictures
+if {[info exists ::env(CLASS_PATHS)]} {
+  set stream [open $::env(CLASS_PATHS) w]
+  foreach path [lrange $paths 0 [expr {$::env(CLASS_PATH_COUNT) - 1}]] {
+    set insts {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} {
+        lappend insts [get_full_name $pin]
+      } else {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {[lindex $insts end] ne $inst} {
+          lappend insts $inst
+        }
+      }
+    }
+    puts $stream [format "%.1f\t%s" [get_property $path slack] [join $insts \t]]
+  }
+  close $stream
+}
+
 # Print the classes, worst first
 set rows {}
 dict for {key value} $classes {
@@ -87,4 +134,4 @@ foreach row [lsort -real -index 3 $rows] {
   lassign $row clocks kind count worst
   puts [format "%-16s %-52s %8d %10.1f" $clocks $kind $count $worst]
 }
-puts "endpoint classes: [llength $paths] endpoints below $::env(CLASS_BELOW_PS) ps of setup slack"
+puts "endpoint classes: [llength $paths] endpoints below $::env(CLASS_BELOW_PS) ps of [expr {$delay eq "max" ? "setup" : "hold"}] slack"
