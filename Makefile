@@ -47,7 +47,7 @@ lint:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := build/ci
 .PHONY: ci ci-signoff-function ci-eco-signoff-function ci-eco-signoff-lock ci-spares-signoff-lock
-.PHONY: ci-metal-signoff-function ci-place ci-equiv ci-early ci-floorplan-check
+.PHONY: ci-metal-signoff-function ci-metal-signoff-lock ci-place ci-equiv ci-early ci-floorplan-check
 
 ci-signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
@@ -64,7 +64,11 @@ ci-eco-signoff-function: $(ECO_STAMP)
 ci-eco-signoff-lock: $(ECO_STAMP)
 	signoff run signoff/$(TOP)_eco.toml --only lock,design -j 8 --out $(CI_DIR)/eco_lock
 
-# Release 1.3: its patched copy under its own configuration
+# Release 1.3: its patched copy under its own configuration. CI runs only its lock and design checks, and
+# make signoff runs the rest.
+ci-metal-signoff-lock: $(METAL_STAMP)
+	signoff run signoff/$(TOP)_metal.toml --only lock,design -j 8 --out $(CI_DIR)/metal_lock
+
 ci-metal-signoff-function: $(METAL_STAMP)
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/metal_function
 
@@ -101,33 +105,39 @@ vt-share:
 	python3 scripts/check_vt_share.py $(VT_DEF)
 
 # Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0, then for the
-# ECO of release 1.1 on its layout, release 1.2's spare cells on release 1.1's layout and release 1.3's metal-only
-# patch on release 1.2's layout. SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run,
-# ECO_SIGNOFF_ARGS to release 1.1's, SPARES_SIGNOFF_ARGS to release 1.2's and METAL_SIGNOFF_ARGS to release 1.3's.
-# The sign-off runs go two at a time, each on SIGNOFF_JOBS threads with its console in build/signoff/release-*.log,
-# and the own checks of the four layouts follow.
+# ECO of release 1.1 on its layout, release 1.2's spare cells on release 1.1's layout, release 1.3's metal-only
+# patch on release 1.2's layout and the 1.2 GHz grade of release 2.0 from its own sources. SIGNOFF_ARGS passes
+# --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's, SPARES_SIGNOFF_ARGS to
+# release 1.2's, METAL_SIGNOFF_ARGS to release 1.3's and GRADE_SIGNOFF_ARGS to release 2.0's. Releases 1.0, 1.1
+# and 2.0 are signed off together on SIGNOFF_WAVE_JOBS threads each, then 1.2 and 1.3 on SIGNOFF_JOBS, each with
+# its console in build/signoff/release-*.log, and the own checks of the five layouts follow.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
 SIGNOFF_JOBS ?= 7
+SIGNOFF_WAVE_JOBS ?= 5
 SIGNOFF_LOGS := build/signoff
 .PHONY: signoff own-checks
-signoff: final views eco eco-views spares spares-views metal metal-views
+signoff: final views eco eco-views spares spares-views metal metal-views grade-views
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & first=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.1.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & \
+	first=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(ECO_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.1.log 2>&1 & \
 	second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(GRADE_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-2.0.log 2>&1 & \
+	third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
 	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.2.log 2>&1 & \
 	first=$$!; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.3.log 2>&1 & \
 	second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	for release in 1.0 1.1 1.2 1.3; do echo "=== release $$release sign-off"; cat $(SIGNOFF_LOGS)/release-$$release.log; done; \
+	for release in 1.0 1.1 1.2 1.3 2.0; do echo "=== release $$release sign-off"; cat $(SIGNOFF_LOGS)/release-$$release.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -622,7 +632,8 @@ GRADE_VARS = RTL_FILES="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=con
 	PNR_NETLIST=$(GRADE_DIR)/synth/$(TOP).v PNR_SDC=constraints/$(TOP)_1g2_flow.sdc \
 	PNR_LIMITS=signoff/$(TOP)_1g2.limits.toml PLACED_NETLIST=$(GRADE_DIR)/pnr/results/3_place.v \
 	PLACED_DEF=$(GRADE_DIR)/pnr/results/3_place.def PLACED_VERILOG=$(GRADE_DIR)/pnr/results/3_place.v \
-	CHECK_VT="LVT RVT SLVT" ECO_SYNTHESIS=1 METAL_SYNTHESIS=1
+	CHECK_VT="LVT RVT SLVT" ECO_SYNTHESIS=1 METAL_SYNTHESIS=1 \
+	SDC_CHECK_FILES="$(foreach mode,func shift flow,constraints/$(TOP)_1g2_$(mode).sdc)"
 GRADE_STEPS := synth sdc-check equiv-synth floorplan place cts grt route final equiv-placed pnr-images \
 	pnr-routed-image vt-share floorplan-check
 .PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-bench grade-lint ci-grade-signoff-function ci-grade-early
@@ -649,7 +660,8 @@ ci-grade-early: grade-place
 GRADE_CHECK_DIR := $(GRADE_DIR)/checks
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 GRADE_VIEWS_ARGS = $(GRADE_VARS) VIEWS_ODB=$(GRADE_DIR)/pnr/results/6_final.odb VIEWS_DIR=$(GRADE_VIEWS_DIR) \
-	VIEWS_CHAINS=$(GRADE_FINAL_CHAINS) VIEWS_VT="LVT RVT SLVT" VIEWS_CONSTRAINTS=constraints/$(TOP)_1g2
+	VIEWS_CHAINS=$(GRADE_FINAL_CHAINS) VIEWS_VT="LVT RVT SLVT" VIEWS_CONSTRAINTS=constraints/$(TOP)_1g2 \
+	VIEWS_UNCHAINED='spare_*' SCAN_UNCHAINED='spare_*'
 .PHONY: grade-views grade-own-checks
 
 grade-views: grade-final
@@ -658,13 +670,98 @@ grade-views: grade-final
 grade-own-checks: grade-final
 	@failed=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(GRADE_FINAL_NETLIST) SCAN_CHAINS=$(GRADE_FINAL_CHAINS) \
-	  CHECK_DIR=$(GRADE_CHECK_DIR) || failed=1; \
+	  SCAN_UNCHAINED='spare_*' CHECK_DIR=$(GRADE_CHECK_DIR) || failed=1; \
 	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(GRADE_RTL)" \
 	  RESET_SYNTH_NETLIST=$(GRADE_DIR)/synth/$(TOP).v RESET_PLACED_NETLIST=$(GRADE_FINAL_NETLIST) \
 	  CHECK_DIR=$(GRADE_CHECK_DIR) || failed=1; \
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(GRADE_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check $(GRADE_VARS) FLOORPLAN_DEF=$(GRADE_FINAL_DEF) \
-	  FLOORPLAN_CHAINS=$(GRADE_FINAL_CHAINS) || failed=1; \
+	  FLOORPLAN_CHAINS=$(GRADE_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
 	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(GRADE_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory grade-spares-reach || failed=1; \
+	$(MAKE) --no-print-directory grade-bench || failed=1; \
 	echo "release 2.0 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
+
+# Release 2.0's spare clusters, planned on the legalized placement and placed by the flow
+# (flow_1g2/spare_cells.tcl), checked against the reach and mix of release 1.2
+GRADE_SPARES_DEF ?= $(GRADE_FINAL_DEF)
+GRADE_SPARES_BAD := $(GRADE_DIR)/checks/spares_bad
+.PHONY: grade-spares-reach grade-spares-reach-bad
+grade-spares-reach:
+	$(SPARES_REACH) $(GRADE_SPARES_DEF)
+
+# Each part of the check seen to fail: the cluster nearest to the most registers taken out, and the first
+# cluster without its full adder. The cluster names come from the grade's own plan, so they are read from
+# the check's table of the good layout.
+grade-spares-reach-bad:
+	rm -rf $(GRADE_SPARES_BAD)
+	mkdir -p $(GRADE_SPARES_BAD)
+	$(SPARES_REACH) $(GRADE_SPARES_DEF) > $(GRADE_SPARES_BAD)/good.log || \
+	  { cat $(GRADE_SPARES_BAD)/good.log; echo "grade-spares-reach-bad: the good layout fails already"; exit 1; }
+	@awk '/^spares-reach: clusters/ { table = 1; next } /^spares-reach: .nearest/ { table = 0 } \
+	  table && $$1 != "name" { if (first == "") first = $$1; if ($$6 + 0 > most) { most = $$6 + 0; busiest = $$1 } } \
+	  END { if (busiest == "" || first == "") exit 1; print busiest, first }' \
+	  $(GRADE_SPARES_BAD)/good.log > $(GRADE_SPARES_BAD)/clusters.txt || \
+	  { echo "grade-spares-reach-bad: no cluster table in $(GRADE_SPARES_BAD)/good.log"; exit 1; }
+	read busiest first < $(GRADE_SPARES_BAD)/clusters.txt; \
+	python3 scripts/drop_cluster.py $(GRADE_SPARES_DEF) $$busiest $(GRADE_SPARES_BAD)/no_cluster.def && \
+	python3 scripts/drop_cluster.py $(GRADE_SPARES_DEF) $$first $(GRADE_SPARES_BAD)/no_kind.def --kind FAx1
+	@for case in no_cluster no_kind; do \
+	  if $(SPARES_REACH) $(GRADE_SPARES_BAD)/$$case.def > $(GRADE_SPARES_BAD)/$$case.log 2>&1; then \
+	    echo "grade-spares-reach-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(GRADE_SPARES_BAD)/$$case.log; \
+	done
+	@grep -q '^FAIL: [0-9]* registers are farther' $(GRADE_SPARES_BAD)/no_cluster.log || \
+	  { echo "grade-spares-reach-bad: the no_cluster case failed, but not on the reach"; exit 1; }
+	@grep -q "^FAIL: cluster $$(cut -d' ' -f2 $(GRADE_SPARES_BAD)/clusters.txt) is incomplete" \
+	  $(GRADE_SPARES_BAD)/no_kind.log || \
+	  { echo "grade-spares-reach-bad: the no_kind case failed, but not on the cluster's mix"; exit 1; }
+	@echo "grade-spares-reach-bad: both bad inputs failed, as they should"
+
+# Hold buffers of the grade's routed design by the kind of path they serve, at FF
+.PHONY: grade-hold-classes
+grade-hold-classes: VIEWS_VT = LVT RVT SLVT
+grade-hold-classes: $(GRADE_FINAL_DEF)
+	HOLD_LEFS="$(PNR_LEFS)" HOLD_LIBS="$(call views_libs,FF)" HOLD_DEF=$(GRADE_FINAL_DEF) HOLD_SDC=constraints/$(TOP)_1g2_flow.sdc \
+	  HOLD_SPEF=$(GRADE_DIR)/pnr/results/6_final.spef HOLD_CHAINS=$(GRADE_FINAL_CHAINS) \
+	  openroad -no_init -no_splash -threads 4 -exit flow_1g2/report_hold_classes.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING STA-1212' | tee $(GRADE_DIR)/pnr/reports/hold_classes.rpt; exit $${PIPESTATUS[0]}
+
+# The flow's timing of the grade's routed design against sign-off's, on sign-off's worst endpoints of each
+# mode, corner and check. Both read the same netlist and constraints, the flow with its own extraction and
+# sign-off with its own libraries and SPEF of each corner from the run in GRADE_CORRELATION_RUN.
+GRADE_CORRELATION_RUN ?= build/signoff/$(TOP)_1g2
+GRADE_CORRELATION_DIR := $(GRADE_DIR)/timing/correlation
+GRADE_CORRELATION_BELOW_PS ?= 200
+grade_corner_libs = $(wildcard $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+GRADE_CORRELATION_CASES := func:SS:max func:SS:min func:FF:min func:FF:max shift:SS:max shift:FF:min
+.PHONY: grade-correlation
+grade-correlation: $(GRADE_FINAL_DEF)
+	@mkdir -p $(GRADE_CORRELATION_DIR)
+	@failed=0; \
+	for case in $(GRADE_CORRELATION_CASES); do \
+	  IFS=: read mode corner delay <<< "$$case"; \
+	  libs="$$([ $$corner = SS ] && echo '$(call grade_corner_libs,SS)' || echo '$(call grade_corner_libs,FF)')"; \
+	  base=$(GRADE_CORRELATION_DIR)/$${mode}_$${corner}_$${delay}; \
+	  CLASS_LIBS="$$libs" CLASS_LEFS="$(PNR_LEFS)" CLASS_DEF=$(GRADE_FINAL_DEF) \
+	    CLASS_SPEF=$(GRADE_DIR)/pnr/results/6_final.spef CLASS_SDC=constraints/$(TOP)_1g2_$$mode.sdc \
+	    CLASS_DELAY=$$delay CLASS_BELOW_PS=$(GRADE_CORRELATION_BELOW_PS) CLASS_LIST=$$base.flow.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_classes.tcl > $$base.flow.log 2>&1 & \
+	  signoff_libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+	    $(GRADE_CORRELATION_RUN)/timing/$$mode/$$corner/sta.tcl | tr -d '"'); \
+	  [ -n "$$signoff_libs" ] || { echo "grade-correlation: no libraries in sign-off's $$mode $$corner session"; exit 1; }; \
+	  CLASS_LIBS="$$signoff_libs" CLASS_ODB=$(GRADE_CORRELATION_RUN)/layout/final.odb \
+	    CLASS_SPEF=$(GRADE_CORRELATION_RUN)/parasitics/$$corner.spef CLASS_SDC=constraints/$(TOP)_1g2_$$mode.sdc \
+	    CLASS_DELAY=$$delay CLASS_BELOW_PS=$(GRADE_CORRELATION_BELOW_PS) CLASS_LIST=$$base.signoff.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_classes.tcl > $$base.signoff.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "grade-correlation: a timing session failed, logs in $(GRADE_CORRELATION_DIR)"; exit 1; }
+	python3 scripts/correlate_timing.py --below $(GRADE_CORRELATION_BELOW_PS) \
+	  $(foreach case,$(GRADE_CORRELATION_CASES),--case $(subst :,_,$(case)) \
+	  $(GRADE_CORRELATION_DIR)/$(subst :,_,$(case)).flow.tsv $(GRADE_CORRELATION_DIR)/$(subst :,_,$(case)).signoff.tsv) \
+	  | tee $(GRADE_CORRELATION_DIR)/correlation.txt

@@ -58,8 +58,13 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
 # Hold is repaired to 5 ps after the tree and on global routes, where the
-# wires are estimates, and to 12 ps on extracted wires after detailed routing.
+# wires are estimates, and to 15 ps on extracted wires after detailed routing.
+# On the first full pass sign-off read the worst hold ends at FF 6.8 to 7.5 ps
+# below the flow's own extraction, so the routed margin leaves the 6 ps that
+# flat timing at the top may take (block specification, 1.2 GHz grade).
 export HOLD_SLACK_MARGIN = 5
+export HOLD_ROUTED_MARGIN = 15
+export FLOW_HOOK_DIR = $(FLOW_DIR)
 export HOLD_REPAIR_ARGS ?=
 
 # Global route

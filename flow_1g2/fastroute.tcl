@@ -9,8 +9,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # already take their tracks, and no cell pins or vias need room over a bank,
 # but the full derating left those banks' corners one track over after
 # repair whenever placement put a few port registers in the channel beside
-# them. In the 1.2 GHz grade, whose repair adds more buffers around the banks,
-# the north-east bank's corner was still one M6 track over the adjusted
-# capacity after repair, with free tracks left on that edge (first trial,
-# global route): M6 is derated by a tenth.
-set_global_routing_layer_adjustment M6 0.10
+# them. In the 1.2 GHz grade, whose repair and spare cells add more cells
+# around the banks, the east edge of the north-east bank stayed one track over
+# the adjusted capacity after repair at both 0.15 and 0.10, always with free
+# tracks left on that edge, so M6 keeps only a twentieth in reserve.
+set_global_routing_layer_adjustment M6 0.05

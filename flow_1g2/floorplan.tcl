@@ -17,6 +17,11 @@ set ::fp(halo) 2.0
 set ::fp(pin_strip) 6.0
 set ::fp(pin_strip_density) 40
 
+# Ends of the east band, where the parity buses of the outer rows turn into
+# their pins, held to a lower density during global placement
+set ::fp(east_end) 20.0
+set ::fp(east_end_density) 50
+
 # Macro sizes from their LEFs
 set bank [[ord::get_db] findMaster fakeram7_256x256]
 set ::fp(bank_w) [ord::dbu_to_microns [$bank getWidth]]

@@ -74,6 +74,17 @@ foreach bank $banks {
 }
 
 # Place the seal queue with its pins facing east
+# Thin out both ends of the east band
+# m_par0_ and m_par3_ take the south and north ends of the east edge, so the
+# wires of both parity buses of a row turn into their pins there. In the
+# 1.2 GHz grade the router ran out of M2 to M6 at the north end (first
+# trials, global route), so global placement keeps the cells there sparser.
+set east_lx [expr {$::fp(east_x) + $::fp(halo)}]
+create_blockage -region [list $east_lx $::fp(core_ly) $::fp(core_ux) [expr {$::fp(core_ly) + $::fp(east_end)}]] \
+  -max_density $::fp(east_end_density)
+create_blockage -region [list $east_lx [expr {$::fp(core_uy) - $::fp(east_end)}] $::fp(core_ux) $::fp(core_uy)] \
+  -max_density $::fp(east_end_density)
+
 if {![info exists seal_inst]} {
   utl::error FLW 903 "No seal queue macro found."
 }

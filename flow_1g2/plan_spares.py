@@ -6,13 +6,19 @@ import sys
 
 import numpy
 
+# Keep-out around the macros and the die edge, in um
 HALO = 2.0
 PIN_STRIP = 6.0
 CORNER = 12.0
+EAST_END = 20.0
 MARGIN = 3.0
 EDGE = 4.0
+
+# Free row area that a centre needs within 5 um, about four times a cluster's cells
 FREE_WINDOW = 5.0
 MIN_FREE = 20.0
+
+# Grid of candidate centres, and registers measured at a time
 STEP = 1.0
 CHUNK = 2000
 REGISTER_PREFIXES = ('SDF', 'DFF', 'ICG')
@@ -95,7 +101,7 @@ def region_of(x, y, banks, die):
     return 'U%d' % (row + unit)
 
 
-def keep_out_areas(macros):
+def keep_out_areas(macros, die):
     areas = []
     for name, master, x0, y0, x1, y1 in macros:
         areas.append((x0 - HALO, y0 - HALO, x1 + HALO, y1 + HALO))
@@ -113,6 +119,11 @@ def keep_out_areas(macros):
         if not side_a and int(engine.group(1)) % 2 == 1:
             for corner_y in (y0, y1):
                 areas.append((x0 - HALO - CORNER, corner_y - CORNER, x0, corner_y + CORNER))
+            # Keep off the end of the east band beyond its outer edge, where the row's parity buses meet their pins
+            if (y0 + y1) / 2 > (die[1] + die[3]) / 2:
+                areas.append((x1, y1 - EAST_END, die[2], die[3]))
+            else:
+                areas.append((x1, die[1], die[2], y0 + EAST_END))
     return areas
 
 
@@ -193,6 +204,49 @@ def move_to_cover(reach, picks):
     return picks
 
 
+def fewer_clusters(reach, picks, points):
+    # Drop a cluster and move the rest, the one nearest to another first, until no cluster can go
+    picks = list(picks)
+    while len(picks) > 1:
+        gaps = []
+        for k, index in enumerate(picks):
+            others = [other for other in picks if other != index]
+            gaps.append((numpy.abs(points[others] - points[index]).sum(1).min(), k))
+        for gap, k in sorted(gaps):
+            fewer = move_to_cover(reach, picks[:k] + picks[k + 1:])
+            if fewer is not None:
+                picks = fewer
+                break
+        else:
+            break
+    return picks
+
+
+def spread_clusters(reach, points, picks):
+    # Move each cluster, nearest pair first, to the allowed centre farthest from the others that still reaches
+    # every register that no other cluster reaches
+    picks = list(picks)
+    moved = True
+    while moved:
+        moved = False
+        total = reach[:, picks].sum(1, dtype=numpy.int32)
+        order = []
+        for k, index in enumerate(picks):
+            others = [other for other in picks if other != index]
+            order.append((numpy.abs(points[others] - points[index]).sum(1).min(), k))
+        for gap, k in sorted(order):
+            others = [other for other in picks if other != picks[k]]
+            need = (total - reach[:, picks[k]]) == 0
+            fits = numpy.flatnonzero(reach[need].all(0)) if need.any() else numpy.arange(len(points))
+            spacing = numpy.abs(points[fits][:, None, :] - points[others][None, :, :]).sum(2).min(1)
+            best = int(fits[numpy.argmax(spacing)])
+            if spacing.max() > gap + 1.0:
+                picks[k] = best
+                moved = True
+                break
+    return picks
+
+
 def merge_pairs(reach, points, registers, picks, radius):
     # Replace two clusters by one placed between the registers that only the two reach, and keep the merge
     # where moving the clusters one at a time still reaches every register
@@ -230,20 +284,15 @@ def merge_pairs(reach, points, registers, picks, radius):
 
 
 def overlap_summary(reach, points, picks):
-    # Closest pair of centres, and the largest share of one cluster's registers that another also reaches
-    closest = (None, None, None)
-    shared = (0.0, None, None)
-    sizes = [reach[:, index].sum() for index in picks]
+    # Closest pair of centres, and the fewest registers that a cluster alone reaches
+    closest = None
     for a in range(len(picks)):
         for b in range(a + 1, len(picks)):
             gap = numpy.abs(points[picks[a]] - points[picks[b]]).sum()
-            if closest[0] is None or gap < closest[0]:
-                closest = (gap, a, b)
-            both = numpy.count_nonzero(reach[:, picks[a]] & reach[:, picks[b]])
-            share = both / max(1, min(sizes[a], sizes[b]))
-            if share > shared[0]:
-                shared = (share, a, b)
-    return closest, shared
+            closest = gap if closest is None else min(closest, gap)
+    total = reach[:, picks].sum(1, dtype=numpy.int32)
+    alone = min(int(numpy.count_nonzero(reach[:, index] & (total == 1))) for index in picks)
+    return closest or 0.0, alone
 
 
 def name_clusters(centres, banks, die):
@@ -262,8 +311,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--def', dest='def_file', required=True, help='placed DEF')
     parser.add_argument('--lef', action='append', required=True, help='LEF with cell and site sizes (repeatable)')
-    parser.add_argument('--radius', type=float, default=36.0, help='planned reach in um')
-    parser.add_argument('--no-merge', action='store_true', help='keep the clusters of the cover as they are')
+    parser.add_argument('--radius', type=float, default=37.0, help='planned reach in um')
     parser.add_argument('--out', required=True, help='cluster plan to write')
     args = parser.parse_args()
 
@@ -287,7 +335,7 @@ def main():
     print('plan_spares: %d cells, %d registers, %d rows' % (len(cells), len(registers), len(rows)))
 
     # Collect the allowed centres
-    areas = keep_out_areas(macros)
+    areas = keep_out_areas(macros, die)
     free = free_area_map(die, rows, sites, cells, sizes)
     nx, ny = free.shape[0] - 1, free.shape[1] - 1
 
@@ -310,32 +358,51 @@ def main():
     reach = reach_matrix(points, registers, args.radius)
     print('plan_spares: %d allowed centres, reach %.1f um' % (len(points), args.radius))
 
-    # Cover the registers greedily, then try one cluster fewer until that fails
-    picks = greedy_cover(reach)
-    greedy_count = len(picks)
-    while len(picks) > 1:
-        fewer = move_to_cover(reach, picks[:-1])
-        if fewer is None:
-            break
-        picks = fewer
-    cover_count = len(picks)
-    closest, shared = overlap_summary(reach, points, picks)
-    print('plan_spares: greedy cover %d clusters, moved to %d' % (greedy_count, cover_count))
-    print('plan_spares: before merging, closest centres %.1f um apart, largest shared reach %.0f%%'
-          % (closest[0] or 0.0, 100 * shared[0]))
+    # Cover the registers greedily
+    greedy = greedy_cover(reach)
+    print('plan_spares: greedy cover %d clusters' % len(greedy))
 
-    # Merge close pairs
-    merged = []
-    if not args.no_merge:
-        picks, merged = merge_pairs(reach, points, registers, picks, args.radius)
-        for first, second, into, gap in merged:
-            print('plan_spares: merged (%.0f, %.0f) and (%.0f, %.0f), %.0f um apart, into (%.0f, %.0f)'
-                  % (first + second + (gap,) + into))
-        closest, shared = overlap_summary(reach, points, picks)
-        print('plan_spares: after merging, %d clusters, closest centres %.1f um apart, largest shared reach %.0f%%'
-              % (len(picks), closest[0] or 0.0, 100 * shared[0]))
+    # Plan without merging, for comparison
+    plain = fewer_clusters(reach, greedy, points)
+    closest, alone = overlap_summary(reach, points, plain)
+    print('plan_spares: without merging %d clusters, closest centres %.0f um apart, at least %d registers '
+          'that one cluster alone reaches' % (len(plain), closest, alone))
 
-    # Verify the cover
+    # Merge close pairs, then try one cluster fewer
+    merged_picks, merged = merge_pairs(reach, points, registers, greedy, args.radius)
+    for first, second, into, gap in merged:
+        print('plan_spares: merged (%.0f, %.0f) and (%.0f, %.0f), %.0f um apart, into (%.0f, %.0f)'
+              % (first + second + (gap,) + into))
+    picks = fewer_clusters(reach, merged_picks, points)
+    closest, alone = overlap_summary(reach, points, picks)
+    print('plan_spares: with merging %d clusters (%d merges, %d after them), closest centres %.0f um apart, '
+          'at least %d registers that one cluster alone reaches' % (len(picks), len(merged), len(merged_picks),
+                                                                     closest, alone))
+
+
+    # Spread both plans, dropping any cluster that spreading leaves with no register of its own
+    def spread(plan):
+        while True:
+            count = len(plan)
+            plan = fewer_clusters(reach, spread_clusters(reach, points, plan), points)
+            if len(plan) == count:
+                return plan
+
+    plain = spread(plain)
+    picks = spread(picks)
+    closest, alone = overlap_summary(reach, points, picks)
+    print('plan_spares: spread, %d clusters %.0f um apart at the closest, at least %d registers that one cluster '
+          'alone reaches' % (len(picks), closest, alone))
+
+    # Keep the plan without merging where merging gained no cluster and left two centres closer
+    if len(plain) <= len(picks) and overlap_summary(reach, points, plain)[0] > closest:
+        print('plan_spares: merging saved no cluster and left centres %.0f um apart, so the plan without it stands'
+              % closest)
+        picks = plain
+
+    # Verify the cover, and that no cluster is spare
+    if overlap_summary(reach, points, picks)[1] == 0:
+        fail('a cluster reaches no register that the others miss')
     worst = distances(points[picks], registers).min(0)
     if worst.max() > args.radius + 1e-9:
         fail('the plan leaves registers %.1f um from every centre' % worst.max())
@@ -346,12 +413,12 @@ def main():
         out.write('# Spare-cell clusters: name, region, centre x and y in um\n')
         out.write('# Planned by plan_spares.py on %s, reach %.1f um, %d registers\n'
                   % (args.def_file, args.radius, len(registers)))
-        out.write('# Greedy cover %d, moved to %d, %d after %d merges, farthest register %.1f um\n'
-                  % (greedy_count, cover_count, len(picks), len(merged), worst.max()))
+        out.write('# Greedy cover %d, %d merges, %d clusters (%d without merging), farthest register %.1f um\n'
+                  % (len(greedy), len(merged), len(plan), len(plain), worst.max()))
         for name, region, cx, cy in plan:
             out.write('%s %s %.3f %.3f\n' % (name, region, cx, cy))
-    print('plan_spares: %d clusters (%d saved by merging), farthest register %.1f um, written to %s'
-          % (len(plan), cover_count - len(plan), worst.max(), args.out))
+    print('plan_spares: %d clusters, %d saved by merging, farthest register %.1f um, written to %s'
+          % (len(plan), len(plain) - len(plan), worst.max(), args.out))
 
 
 if __name__ == '__main__':

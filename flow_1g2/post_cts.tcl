@@ -17,6 +17,13 @@ source [file join [file dirname [info script]] report_sram_hold.tcl]
 # Repair setup and hold
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
+
+# Add the spare-cell clusters
+# The plan is made after the tree and its repair, because the tree builder
+# moves clock gates by up to 60 um, and legalizing a resized register moved
+# it by up to 8 um.
+source [file join [file dirname [info script]] spare_cells.tcl]
+detailed_placement
 check_placement -verbose
 
 # Count the hold buffers at the banks

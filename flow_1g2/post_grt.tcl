@@ -12,10 +12,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # buffers here. HOLD_REPAIR_ARGS carries the router's option that limits it.
 estimate_parasitics -global_routing
 repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
-puts "Routing the repaired nets"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Route every net again
+# The incremental route of the repaired nets can leave one edge at the north-east
+# bank's outer corner a track over the derated capacity, where a full route
+# with the same settings ends clean. Detailed routing follows this route.
+puts "Routing the repaired nets"
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_full.rpt
 estimate_parasitics -global_routing
 
 source [file join [file dirname [info script]] report_route.tcl]
