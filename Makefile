@@ -679,6 +679,7 @@ grade-own-checks: grade-final
 	  FLOORPLAN_CHAINS=$(GRADE_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
 	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(GRADE_VIEWS_DIR) || failed=1; \
 	$(MAKE) --no-print-directory grade-spares-reach || failed=1; \
+	$(MAKE) --no-print-directory grade-release-compare || failed=1; \
 	$(MAKE) --no-print-directory grade-bench || failed=1; \
 	echo "release 2.0 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
@@ -765,3 +766,65 @@ grade-correlation: $(GRADE_FINAL_DEF)
 	  $(foreach case,$(GRADE_CORRELATION_CASES),--case $(subst :,_,$(case)) \
 	  $(GRADE_CORRELATION_DIR)/$(subst :,_,$(case)).flow.tsv $(GRADE_CORRELATION_DIR)/$(subst :,_,$(case)).signoff.tsv) \
 	  | tee $(GRADE_CORRELATION_DIR)/correlation.txt
+
+# Release 2.0's views against release 1.3's: the abstract's outline and pins must be equal, so that either grade
+# drops into the chip's slot; what changed in the models and constraints is listed
+GRADE_RELEASE_COMPARE = python3 scripts/compare_releases.py --abstract-only
+GRADE_BAD := $(GRADE_DIR)/checks/release_bad
+.PHONY: grade-release-compare grade-release-compare-bad
+grade-release-compare:
+	$(GRADE_RELEASE_COMPARE) --old $(METAL_VIEWS_DIR) --new $(GRADE_VIEWS_DIR)
+
+# The check seen to fail: an ingest pin moved in the grade's abstract
+grade-release-compare-bad:
+	rm -rf $(GRADE_BAD)
+	mkdir -p $(GRADE_BAD)
+	cp $(GRADE_VIEWS_DIR)/$(TOP)* $(GRADE_BAD)/
+	python3 scripts/move_lef_pin.py $(GRADE_VIEWS_DIR)/$(TOP).lef 's_axis_tvalid' $(GRADE_BAD)/$(TOP).lef
+	@if $(GRADE_RELEASE_COMPARE) --old $(METAL_VIEWS_DIR) --new $(GRADE_BAD) > $(GRADE_BAD)/pin.log 2>&1; then \
+	  echo "grade-release-compare-bad: the moved pin passed, but should have failed"; exit 1; \
+	fi
+	@grep '^FAIL' $(GRADE_BAD)/pin.log
+	@grep -q '^FAIL: LEF pins changed' $(GRADE_BAD)/pin.log || \
+	  { echo "grade-release-compare-bad: the case failed, but not on the pin"; exit 1; }
+	@echo "grade-release-compare-bad: the moved pin failed, as it should"
+
+# Pictures of release 2.0, committed under runs/images: the placement with the five worst setup paths of the
+# sign-off run in GRADE_CORRELATION_RUN, and the congestion map of the global route
+GRADE_IMAGES := $(GRADE_DIR)/images
+.PHONY: grade-images
+grade-images: $(GRADE_FINAL_DEF) grade-pnr-images
+	@mkdir -p $(GRADE_IMAGES)
+	signoff_libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+	  $(GRADE_CORRELATION_RUN)/timing/func/SS/sta.tcl | tr -d '"'); \
+	[ -n "$$signoff_libs" ] || { echo "grade-images: no libraries in sign-off's func SS session"; exit 1; }; \
+	CLASS_LIBS="$$signoff_libs" CLASS_ODB=$(GRADE_CORRELATION_RUN)/layout/final.odb \
+	  CLASS_SPEF=$(GRADE_CORRELATION_RUN)/parasitics/SS.spef CLASS_SDC=constraints/$(TOP)_1g2_func.sdc \
+	  CLASS_BELOW_PS=$(GRADE_CORRELATION_BELOW_PS) CLASS_LIST=$(GRADE_IMAGES)/worst_setup.tsv \
+	  CLASS_PATHS=$(GRADE_IMAGES)/worst_paths.tsv CLASS_PATH_COUNT=5 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/endpoint_classes.tcl > $(GRADE_IMAGES)/worst_setup.log 2>&1 \
+	  || { tail -20 $(GRADE_IMAGES)/worst_setup.log; exit 1; }
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(GRADE_FINAL_DEF) PATHS=$(GRADE_IMAGES)/worst_paths.tsv \
+	  OUT_FILE=$(GRADE_IMAGES)/paths.png TITLE="Release 2.0 at 1.2 GHz: five worst setup paths at SS" \
+	  $(PNR_KLAYOUT) -zz -r scripts/path_picture.py > $(GRADE_IMAGES)/paths.log 2>&1 \
+	  || { tail -20 $(GRADE_IMAGES)/paths.log; exit 1; }
+	cat $(GRADE_IMAGES)/paths.log
+	magick $(GRADE_IMAGES)/paths.png -resize 800x -colors 256 runs/images/grade_paths.png
+	magick $(GRADE_DIR)/pnr/images/grt_congestion.png -resize 700x -colors 256 runs/images/grade_congestion.png
+
+# Release 2.0's power by corner and threshold voltage, with the activity and the parasitics of each corner of
+# the sign-off run in GRADE_CORRELATION_RUN (its TT figures equal sign-off's own)
+GRADE_POWER_DIR := $(GRADE_DIR)/power
+.PHONY: grade-power
+grade-power:
+	@mkdir -p $(GRADE_POWER_DIR)
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  POWER_RUN=$(GRADE_CORRELATION_RUN) POWER_CORNER=$$corner POWER_TABLE=$(GRADE_POWER_DIR)/$$corner.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/power_corner.tcl > $(GRADE_POWER_DIR)/$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "grade-power: a corner failed, logs in $(GRADE_POWER_DIR)"; exit 1; }
+	@for corner in SS TT FF; do \
+	  echo "grade-power: $$corner"; python3 scripts/power_by_vt.py $(GRADE_POWER_DIR)/$$corner.tsv || exit 1; \
+	done | tee $(GRADE_POWER_DIR)/power.txt

@@ -64,6 +64,14 @@ export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 # flat timing at the top may take (block specification, 1.2 GHz grade).
 export HOLD_SLACK_MARGIN = 5
 export HOLD_ROUTED_MARGIN = 15
+
+# Setup is repaired to 10 ps in hand at every stage. The flow reads setup 11
+# to 16 ps below sign-off, but the hold repair of the second pass put six hold
+# buffers on the worst path between the clocks and left it 10.6 ps at sign-off
+# with no margin in the flow, so the flow now keeps 10 ps that hold repair may
+# not take.
+export SETUP_SLACK_MARGIN = 10
+export SETUP_ROUTED_MARGIN = 10
 export FLOW_HOOK_DIR = $(FLOW_DIR)
 export HOLD_REPAIR_ARGS ?=
 

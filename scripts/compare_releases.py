@@ -170,6 +170,8 @@ def main():
                         help="largest change of a delay or constraint allowed on other ports")
     parser.add_argument("--transition-limit-ps", type=float, default=5.0,
                         help="largest change of an output transition allowed on other ports")
+    parser.add_argument("--abstract-only", action="store_true",
+                        help="hold only the abstract's outline and pins; list timing and constraint changes")
     parser.add_argument("--capacitance-limit-ff", type=float, default=0.5,
                         help="largest change of a pin capacitance allowed on other ports")
     args = parser.parse_args()
@@ -203,7 +205,7 @@ def main():
         same = stripped_old == stripped_new
         print(f"SDC {mode}: {'same' if same else 'changed'} apart from the reference pins; reference pins "
               f"{old_references} -> {new_references}")
-        if not same:
+        if not same and not args.abstract_only:
             failures.append(f"SDC {mode} changed beyond its reference pins")
 
     # Outline and pins of the abstract
@@ -242,8 +244,13 @@ def main():
         for pin in listed:
             print(f"  {pin:28s} delay or constraint up to {delays.get(pin, 0.0):.2f} ps, "
                   f"transition up to {transitions.get(pin, 0.0):.2f} ps")
+        allowed = ["*"] if args.abstract_only else args.allowed
+        if args.abstract_only:
+            worst = sorted(((delays.get(pin, 0.0), pin) for pin in delays), reverse=True)[:3]
+            print(f"  largest delay or constraint changes: "
+                  + ", ".join(f"{pin} {value:.1f} ps" for value, pin in worst))
         guarded = [pin for pin in set(delays) | set(transitions)
-                   if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.allowed)]
+                   if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in allowed)]
         outside = sorted(pin for pin in guarded if delays.get(pin, 0.0) > args.limit_ps
                          or transitions.get(pin, 0.0) > args.transition_limit_ps)
         if outside:
@@ -252,7 +259,7 @@ def main():
         for pin in capacitance_changed:
             print(f"  {pin:28s} capacitance {old_caps.get(pin)} -> {new_caps.get(pin)} fF")
         too_much = [pin for pin in capacitance_changed if capacitance[pin] > args.capacitance_limit_ff
-                    and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.allowed)]
+                    and not any(fnmatch.fnmatchcase(pin, pattern) for pattern in allowed)]
         if too_much:
             failures.append(f"{corner}: pin capacitance changed by more than {args.capacitance_limit_ff} fF: "
                             f"{too_much[:8]}")
