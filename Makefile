@@ -187,15 +187,25 @@ DRC_CHANGED_DEFS ?= $(FINAL_DEF) $(ECO_FINAL_DEF)
 DRC_CHANGED = $(if $(filter $(TOP),$(DRC_NAME)),,$(if $(DRC_CHANGED_DEFS),--changed $(DRC_CHANGED_DEFS)))
 DRC_WIRES ?=
 DRC_WIRES_ARGS = $(if $(DRC_WIRES),--wires $(DRC_WIRES))
-.PHONY: drc-seeds
+DRC_SPARES ?=
+DRC_SPARES_ARGS = $(if $(DRC_SPARES),--spares $(DRC_SPARES))
+.PHONY: drc-seeds drc-seeds-run grade-drc-seeds
 drc-seeds: final
+	@$(MAKE) --no-print-directory drc-seeds-run
+
+# Release 2.0: the grade's own configuration, with its spare clusters named
+grade-drc-seeds: grade-final
+	@$(MAKE) --no-print-directory drc-seeds-run DRC_CONFIG=$(GRADE_SIGNOFF_CONFIG) DRC_NAME=$(TOP)_1g2 \
+	  DRC_CHANGED_DEFS= DRC_SPARES=$(GRADE_FINAL_DEF)
+
+drc-seeds-run:
 	@for seed in $(DRC_SEEDS); do \
 	  out=$(DRC_PREFIX)$$seed; \
 	  signoff run $(DRC_CONFIG) -j 8 --only drc --seed $$seed --out $$out > $$out.log 2>&1; \
 	  grep -q '^PASS  drc' $$out.log || { echo "drc-seeds: seed $$seed did not pass, log in $$out.log"; exit 1; }; \
 	  echo "drc-seeds: seed $$seed passed: $$(grep 'windows;' $$out.log | sed 's/^ *note: //')"; \
 	done
-	python3 scripts/drc_windows.py $(DRC_CHANGED) $(DRC_WIRES_ARGS) build/signoff/$(DRC_NAME) \
+	python3 scripts/drc_windows.py $(DRC_CHANGED) $(DRC_WIRES_ARGS) $(DRC_SPARES_ARGS) build/signoff/$(DRC_NAME) \
 	  $(foreach seed,$(DRC_SEEDS),$(DRC_PREFIX)$(seed))
 
 # Hold buffers of the routed design by the kind of path they serve, at FF

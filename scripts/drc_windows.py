@@ -6,7 +6,8 @@ layouts (windowN.gds). A window is named by the lower-left corner of its
 layout's bounding box, rounded to 10 um. Prints the windows of each run and
 how many distinct windows all runs drew together. With --changed OLD.def
 NEW.def, also counts the cells that one layout adds or removes against the
-other, and how many of them lie in a drawn window. With --wires OLD.def NEW.def, also lists
+other, and how many of them lie in a drawn window; --spares DEF counts the spare cells of
+one layout so. With --wires OLD.def NEW.def, also lists
 the windows that the wires of nets changed between the two layouts cross, and
 which of them no run drew.
 """
@@ -81,14 +82,22 @@ def main():
     args = sys.argv[1:]
     changed = None
     wires = None
-    while len(args) >= 3 and args[0] in ("--changed", "--wires"):
+    spares = None
+    while len(args) >= 2 and args[0] in ("--changed", "--wires", "--spares"):
+        if args[0] == "--spares":
+            spares = args[1]
+            args = args[2:]
+            continue
+        if len(args) < 3:
+            break
         if args[0] == "--changed":
             changed = (args[1], args[2])
         else:
             wires = (args[1], args[2])
         args = args[3:]
     if not args:
-        sys.exit("usage: drc_windows.py [--changed OLD.def NEW.def] [--wires OLD.def NEW.def] SIGNOFF_OUT...")
+        sys.exit("usage: drc_windows.py [--changed OLD.def NEW.def] [--wires OLD.def NEW.def] [--spares DEF] "
+                 "SIGNOFF_OUT...")
     union = set()
     boxes = []
     for folder in args:
@@ -97,9 +106,15 @@ def main():
         union |= found
         boxes += [window_box(path) for path in sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))]
     print("drc_windows: %d distinct windows in all" % len(union))
-    if changed:
-        old = components(changed[0])
-        new = components(changed[1])
+    if changed or spares:
+        if spares:
+            old = {}
+            new = {name: place for name, place in components(spares).items() if name.startswith("spare_")}
+            if not new:
+                sys.exit("drc_windows: no spare cells in %s" % spares)
+        else:
+            old = components(changed[0])
+            new = components(changed[1])
         added = [name for name in set(new) - set(old) if not name.startswith("FILLER")]
         cells = [(name, new[name]) for name in added]
         cells += [(name, old[name]) for name in set(old) - set(new) if not name.startswith("FILLER")]
