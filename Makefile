@@ -838,3 +838,12 @@ grade-power:
 	@for corner in SS TT FF; do \
 	  echo "grade-power: $$corner"; python3 scripts/power_by_vt.py $(GRADE_POWER_DIR)/$$corner.tsv || exit 1; \
 	done | tee $(GRADE_POWER_DIR)/power.txt
+
+# Release 2.0's port timing against release 1.3's at each corner, by interface, from each views check's flat timing
+.PHONY: grade-port-compare
+grade-port-compare:
+	@for corner in ss ff; do \
+	  echo "grade-port-compare: $$corner"; \
+	  python3 scripts/compare_ports.py --old $(METAL_VIEWS_DIR)/work/flat_$$corner.tsv \
+	    --new $(GRADE_VIEWS_DIR)/work/flat_$$corner.tsv || exit 1; \
+	done

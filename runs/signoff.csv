@@ -15,6 +15,22 @@ ardmore_ecs,setup_slack_ns,0.070011
 ardmore_ecs,synth_cells,32678
 ardmore_ecs,timed_endpoints,53924
 ardmore_ecs,wire_length_um,633293
+ardmore_ecs_1g2,bench_data_latency_cycles,3
+ardmore_ecs_1g2,bench_ingest_beats_per_cycle,0.9878
+ardmore_ecs_1g2,bench_parity_latency_cycles,5
+ardmore_ecs_1g2,cell_area_um2,6702.67
+ardmore_ecs_1g2,core_area_um2,57578.3
+ardmore_ecs_1g2,die_area_um2,58658.5
+ardmore_ecs_1g2,excepted_endpoints,8
+ardmore_ecs_1g2,exceptions,5
+ardmore_ecs_1g2,hold_slack_ns,0.009596
+ardmore_ecs_1g2,max_delays_ns,0.833
+ardmore_ecs_1g2,period_ns,0.833
+ardmore_ecs_1g2,power_mw,96.9532
+ardmore_ecs_1g2,setup_slack_ns,0.029026
+ardmore_ecs_1g2,synth_cells,32546
+ardmore_ecs_1g2,timed_endpoints,53924
+ardmore_ecs_1g2,wire_length_um,652289
 ardmore_ecs_eco,bench_data_latency_cycles,3
 ardmore_ecs_eco,bench_ingest_beats_per_cycle,0.9878
 ardmore_ecs_eco,bench_parity_latency_cycles,5
