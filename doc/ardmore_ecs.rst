@@ -634,3 +634,231 @@ placement, clock tree and base layers of release 1.2, keeps V0, V7, M8, V8 and
 M9, and allows no cell to be added, removed, moved or resized (run
 ``metal-1``).
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a speed grade of release 1.3 for the same slot of the chip:
+``core_clk`` runs at 1.2 GHz and every port, register and reset value stays
+as in release 1.3. The grade is built through the whole flow again from its
+own sources (``rtl_1g2/``, ``constraints/ardmore_ecs_1g2_*.sdc``,
+``flow_1g2/``), and releases 1.0 to 1.3 keep theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or interface
+     - 1.2 GHz grade
+     - Left inside the block
+   * - ``core_clk``
+     - 0.833 ns, setup uncertainty 30 ps, hold 8 ps
+     -
+   * - ``cfg_clk``
+     - 1.666 ns, ``core_clk`` divided by 2, edges within 50 ps at the pins
+     -
+   * - ``s_axis_``
+     - 450 ps outside
+     - 383 ps
+   * - ``m_data_``, ``m_parN_``, ``m_seal_``, ``m_credit_enable``
+     - 400 ps outside
+     - 433 ps
+   * - ``s_axil_``
+     - 1.0 ns outside, on ``cfg_clk``
+     - 666 ps
+   * - ``scan_``, and every port in ``shift``
+     - 40% of the period, shift at 5 ns
+     -
+
+The outside delays stay those of the 1.0 GHz grade, because the abutting
+paths in the chip do not change, so every port path loses the 167 ps of the
+shorter period. Paths between the clocks are timed over one ``core_clk``
+period and lose the same. The longest ``set_max_delay`` (the resets' first
+stages) is 0.833 ns.
+
+RTL
+~~~
+
+The grade's RTL is release 1.3's, and no register was added, removed or
+moved. The work list started from the 234 endpoints that had less than
+167 ps of setup slack at 1.0 GHz in release 1.3's sign-off. Synthesis with
+the grade's constraints and LVT, RVT and SLVT met 833 ps by its own estimate,
+and after placement only paths from ``scan_en``, which the layout flow leaves
+free, missed the period (run ``grade-1``). The first full pass then met
+every setup and hold check at sign-off. The seal queue's occupancy counter
+still carries through eight ``AO221`` cells, all LVT in release 1.0, and repair
+made five of them SLVT, so the paths from the sequencer keep +105 ps in the
+first pass and +154 ps in the final layout (run ``signoff-12``). The grade's RTL freeze is
+commit ``0e0c2f1``, and ``rtl_1g2/`` has not changed since.
+
+The sequencer's loop still resolves in one cycle, with no register in it.
+Its working registers (``work_shard``, ``work_last_shard``, ``work_open`` and
+``work_offset``) close through 12 cells with +207 ps of setup slack at SS,
+and the sequence number of the stream table (``index``) through 15 cells with
++153 ps (run ``signoff-12``).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour of the clock tree, whose buffers are all LVT, and RVT
+is taken wherever it meets timing because it leaks least. SLVT goes only where
+repair needs it, and the clock tree uses none, since its insertion delay is no
+limit here and SLVT would add leakage and spread to every register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavour
+     - Logic cells
+     - Where
+   * - RVT
+     - 37,985
+     - Most logic and most flip-flops
+   * - LVT
+     - 2,216
+     - Clock tree, and cones that repair sped up
+   * - SLVT
+     - 992 (2.4%)
+     - The read mux of ``u_config`` (187), the sequencer's issue and seal
+       logic (113), the seal queue (30), the parity ports' selects (41), and
+       526 repair buffers on those cones and in the ``scan_en`` tree
+
+``make vt-share`` counts the share on the final DEF against the limit of 32%.
+With every SLVT cell swapped for its LVT twin, at the same sizes and on the
+same wires, setup misses by 41 ps on six ends of the read mux into
+``u_config`` (``scripts/vt_swap_timing.tcl`` on the sign-off database of run
+``signoff-12``), so LVT alone does not serve there. In the first full pass the
+same swap missed by 62 ps on 19 ends of the sequencer, the parity ports, the
+seal queue and the read mux. In that pass 609 of the 1,714 SLVT cells sat in
+the ``scan_en`` tree, because the flow timed that tree at the functional
+period. The flow's constraints now give ``scan_en`` the shift budget (see
+Clock tree and margins), which took the share from 4.2% to 1.6%, and the
+setup margin of 10 ps then brought it to 2.4%, of which 163 cells are still
+in the ``scan_en`` tree.
+Leakage by flavour is given in the integration notes (section Release 2.0).
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pins and the macro rows are release 1.3's. The units keep
+their 40 um channels, which carry each engine's logic and the 256-bit beat
+broadcast, and the centre band carries the beat to the four channels and the
+data-out bus to the east band. None of these binds at 0.833 ns: the worst
+paths run between the AXI4-Lite slave and the configuration unit in the west
+band (picture in run ``grade-2``). Two changes serve routing at the grade's
+higher cell count. The ends of the east band, where the parity buses of the
+outer rows turn into their pins, are held to 50% cell density for 20 um
+during global placement, and M6 keeps only 5% of its tracks in reserve. Both
+cure an overflow of one to six tracks at the north-east bank's outer corner,
+and global routing is run once more in full after the last repair, which
+ends clean where the incremental route did not.
+
+Clock tree and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its skew bound of 30 ps. The port budgets count from the
+mean arrival, and sign-off holds the port registers to 5% of the period
+(42 ps) or 30 ps of it, so the bound still fits. The tree reaches its
+registers in about 300 ps at SS (292 ps in sign-off) with 30 ps of skew.
+The SRAM clock leads keep their aim of 60 ps at FF, because they serve the
+macros' 50 ps hold, which does not follow the period; they came to 12 to
+42 ps, and every SRAM input meets hold at FF without a buffer. At SS the
+paths into the macros keep at least 137 ps of setup and the paths out of them
+164 ps, both on the read-XOR-write path of an accumulator bank. The chain at the root of ``cfg_clk``
+came to 8 buffers, which bring its registers to 305 ps at SS and 174 ps at FF
+against 302 and 187 ps for ``core_clk``.
+
+The layout repairs hold to 5 ps after the tree and on global routes, and to
+15 ps on extracted routes, because the first full pass showed sign-off reading
+hold at FF 7 ps below the flow's extraction on the worst ends (run
+``grade-1``). It repairs setup to 10 ps in hand at every stage: in the second
+pass, with no setup margin, hold repair put six hold buffers on the worst path
+between the clocks and left it at +10.6 ps in sign-off. ``make
+grade-correlation`` repeats the comparison of flow and sign-off on the final
+layout.
+
+The flow's constraints leave ``scan_en`` free so that repair sees the shift
+paths. In function sign-off holds ``scan_en`` at 0 by case analysis, so no
+path from it exists there, and in shift its paths are timed at 5 ns with a
+2 ns port delay, which leaves 3 ns inside. The flow's constraints therefore
+give paths from ``scan_en`` four ``core_clk`` or two ``cfg_clk`` periods
+for setup (3.33 ns) with the hold check at the launch edge. The exception
+stands only in the flow's constraints, and sign-off's shift mode checks the
+same paths at the real shift period.
+
+The routed design has 1,058 hold buffers (``make grade-hold-classes``)
+against release 1.0's 1,119:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - 1.2 GHz grade
+   * - Scan shift
+     - 72
+     - 159
+   * - Between ``core_clk`` and ``cfg_clk``
+     - 86
+     - 296
+   * - SRAM inputs
+     - 0
+     - 0
+   * - Inputs ``s_axis_``
+     - 676
+     - 456
+   * - Inputs ``s_axil_``
+     - 100
+     - 48
+   * - Other inputs
+     - 24
+     - 16
+   * - Other paths inside ``core_clk``
+     - 161
+     - 83
+
+Two classes grow. Between the clocks, setup repair made the last cell before
+many of the configuration tables' and free-list entries' registers LVT or
+SLVT, and that cell is on the short path from the AXI4-Lite write data as
+well, so those registers need more hold delay: the buffers serve 95 distinct
+ends against 43 in release 1.0 (run ``grade-1``). The scan links between
+clock leaves meet the higher routed margin (15 ps against 12) less often, and
+150 of 909 such links carry buffers, against 70 of 801.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare clusters from its first layout, with release 1.2's
+mix, tie-off and 40 um reach (section Spare cells). The flow plans and places
+them itself, after the clock tree and its repair, because the tree builder
+moved a clock gate by 82 um and a resized register moved by 8.4 um while being
+legalized (``flow_1g2/spare_cells.tcl`` and
+``flow_1g2/plan_spares.py``). The plan covers every register of the placed
+design within 37 um, which leaves 3 um for the last legalization. It starts
+from a greedy cover, then drops one cluster at a time, the one nearest to
+another first, and moves the others until no cluster can go, and finally
+moves each cluster as far from its neighbours as the cover allows. It keeps
+off the macros with their halos and pin strips, the west corners of the east
+units' banks b and the ends of the east band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 1.2 GHz grade
+   * - Clusters
+     - 25
+     - 23
+   * - Spare and tie cells
+     - 825
+     - 759
+   * - Closest centres
+     - 5 um (``E4`` and ``E5``), 8 um (``C5`` and ``C6``)
+     - 30 um
+   * - Worst reach on the final layout
+     - 37.0 um
+     - 38.08 um
+
+The greedy cover took 28 clusters, and dropping and moving saved 5 of them,
+so the grade holds 2 clusters (66 cells) fewer than release 1.2. No cluster
+can be taken out without leaving a register beyond reach: each is the only
+one within 37 um of at least 8 registers.

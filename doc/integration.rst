@@ -5,7 +5,8 @@ Ardmore-ECS is handed to the chip as one hard block, ``ardmore_ecs``, 276.3 um
 wide and 212.3 um tall. It is routed on M1 to M7 and holds its nine SRAM macros
 inside. You place it as a block, connect the chip's grid on M8 to its M7 supply
 straps, and route to its pins at the west, east and north edges. The block is
-designed for 1.0 GHz on ``core_clk`` at the SS corner. Its ports, registers and
+designed for 1.0 GHz on ``core_clk`` at the SS corner, and release 2.0 is a
+grade of it for 1.2 GHz (section Release 2.0, the 1.2 GHz grade). Its ports, registers and
 resets are specified in the interface specification (Ardmore-ECS interface).
 
 Views
@@ -295,6 +296,181 @@ After release 1.3, 672 spares remain. ``W3`` holds one ``NAND2x1``,
 ``NOR2x1`` and ``OR2x2`` and the rest of its mix, and the other 24 clusters
 hold their whole mix. Every register still lies within 40 um of a cluster
 with at least one spare of every kind.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a speed grade of release 1.3 with ``core_clk`` at 1.2 GHz. It
+has release 1.3's ports, registers and reset values, and it is laid out anew
+from its own sources (block specification, section Release 2.0, the 1.2 GHz
+grade). ``make grade-final`` builds it in ``build/1g2/pnr/``, and ``make
+grade-views`` writes its views into ``build/1g2/views/`` under the same file
+names as every release's and checks them as above. Its sign-off configuration
+is ``signoff/ardmore_ecs_1g2.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - For the chip
+     - Release 1.3
+     - Release 2.0
+   * - ``core_clk``, ``cfg_clk``
+     - 1.0 ns, 2.0 ns
+     - 0.833 ns, 1.666 ns
+   * - Pin skew between the clocks
+     - 50 ps either way
+     - 50 ps either way
+   * - Outside delays of the ports
+     - 450 ps west, 400 ps east, 1.0 ns AXI4-Lite
+     - The same
+   * - Outline, pins, pin order, layers, supply straps
+     - 276.3 by 212.3 um, 1,910 signal pins, M1 to M7
+     - The same; the LEF's outline and pins are equal
+   * - Threshold voltages under the block
+     - LVT and RVT
+     - LVT, RVT and SLVT
+   * - Power to budget at TT
+     - 55.4 mW
+     - 66.4 mW
+   * - The block's own IR drop, ``VDD`` and ``VSS``
+     - 0.73%, 0.69%
+     - 0.87%, 0.82%
+   * - Spare clusters
+     - 25 of release 1.2, 672 spares left
+     - 23 of its own, 621 spares
+
+Your clock controller delivers both clocks at the grade's periods with the
+same 50 ps bound between the pins, and the chip's paths to the block's ports
+keep their outside delays. The block's side of each port then has 167 ps less
+than at 1.0 GHz: 383 ps west, 433 ps east and 666 ps on AXI4-Lite.
+
+``make grade-release-compare`` holds the grade's views against release 1.3's
+and fails if the outline or any pin of the LEF differs, and ``make
+grade-release-compare-bad`` shows it failing on a moved pin. Either grade
+therefore drops into the same slot. The LEF differs only in its
+obstructions, which add the SLVT implant layers (``SLVTN``, ``SLVTP``) over
+the whole outline, because the grade uses SLVT cells. The GDS, netlist,
+chains, SPEF and constraints are the grade's own, and the constraints carry
+the grade's periods.
+
+The Liberty models differ in every arc, because the grade's netlist,
+placement, clock tree and routing are new. ``make grade-port-compare`` lists
+the flat timing of each interface in both releases. At SS the largest moves
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.3 at SS
+     - Release 2.0 at SS
+   * - ``s_axis_tready`` clock-to-output
+     - 556 to 563 ps
+     - 431 to 433 ps
+   * - ``m_seal_valid`` clock-to-output
+     - 513 to 529 ps
+     - 438 to 449 ps
+   * - ``s_axil_arready``, ``s_axil_bvalid`` clock-to-output
+     - 433 to 458 ps
+     - 484 to 507 ps
+   * - ``s_axil_bready`` setup
+     - -108 to -104 ps
+     - -4 to +1 ps
+   * - ``scan_en`` setup
+     - 99 to 227 ps
+     - 146 to 409 ps
+
+The ``scan_en`` tree is built for the shift budget rather than the functional
+period, so its setup grew. The other moves come with the new netlist,
+placement and routing, and no arc was held to release 1.3's value.
+
+Every arc is timed against the grade's own constraints, and sign-off met every
+port budget at both corners. The models' clock-tree paths are 184 to 317 ps
+for ``core_clk`` and 283 to 339 ps for ``cfg_clk`` at SS, and 110 to 196 ps and
+148 to 174 ps at FF. As for release 1.3, check the two clock pins' arrivals
+against each other, not against these paths.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+Sign-off computes the grade's power at TT with the bench's workload at the
+grade's periods: 96.95 mW, of which 21.72 mW are the standard cells, 30.59 mW
+the macros' Liberty power and 44.64 mW the specification's figures for the
+macros at 1.2 GHz (8 times 5.4 mW and 1.44 mW), so the macros are again
+counted twice and the IR drop is conservative. ``make grade-power`` computes
+every instance's power at SS, TT and FF with sign-off's activity and sign-off's
+own parasitics of each corner, and its TT figures equal sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Block to budget
+   * - SS, 0.63 V, 100 C
+     - 17.5 mW
+     - 44.6 mW
+     - 62.1 mW
+   * - TT, 0.7 V, 25 C
+     - 21.7 mW
+     - 44.6 mW
+     - 66.4 mW
+   * - FF, 0.77 V, 0 C
+     - 27.9 mW
+     - 44.6 mW
+     - 72.6 mW
+
+The macros' share is the specification's figure at every corner, since they
+have a typical view alone. Leakage by threshold voltage, in uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - LVT, 2,216 cells
+     - RVT, 37,985 cells
+     - SLVT, 992 cells
+   * - SS
+     - 51.0
+     - 69.5
+     - 82.7
+   * - TT
+     - 5.0
+     - 5.2
+     - 13.4
+   * - FF
+     - 2.6
+     - 4.2
+     - 8.5
+
+The SLVT cells are 2.4% of the logic and leak more than the LVT and RVT cells
+together at every corner.
+
+The grade's own static drop, computed by sign-off at 96.95 mW with every M7
+strap held at the supply, is 0.87% on ``VDD`` (6.06 mV) and 0.82% on ``VSS``
+(5.74 mV). Your grid, bumps and V7 vias may therefore take 1.13% (7.9 mV) on
+``VDD`` and 1.18% (8.3 mV) on ``VSS`` at TT, 0.7 V, within the 2% limit.
+
+Hold margin of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold check inside the grade meets with at least 9.6 ps at FF (run
+``signoff-12``), on a scan path inside an engine. The layout repairs hold to
+15 ps on its own extraction, which reads hold at FF 4 to 7 ps above
+sign-off's on the worst ends, so flat timing at the top may read about 6 ps
+worse and still meet. The same conditions as for release 1.3 apply (section
+Hold margin for flat timing).
+
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade's 23 clusters are named like release 1.2's by their region (``C1``
+to ``C5``, ``E1`` to ``E5``, ``U0A`` to ``U3C``, ``W1`` to ``W3``) and hold
+the same mix, so the section Fixes in metal applies to the grade with its own
+names and places, which ``build/1g2/pnr/results/spare_clusters.txt`` lists.
+Every register lies within 40 um of a cluster with the whole mix (worst
+38.08 um, ``make grade-spares-reach``).
 
 Fixes in metal
 --------------

@@ -270,6 +270,26 @@ which is what the interface specification promises, and not which of the two
 counts a read in the open's own cycle returns. A push and an open in one cycle,
 which leave the count as it was, are not swept.
 
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, keeps release 1.3's function, and its RTL in
+``rtl_1g2/`` equals release 1.3's patched RTL file for file. Its bench is
+release 1.3's, built from the locked files in release 1.3's copy exactly as
+``make metal-src`` builds it. ``make grade-bench`` runs that bench against the
+grade's RTL at 0.833 ns: the 16 runs at four engines and the 7 at two engines
+pass in Verilator. ``design_1g2.json`` names the same twelve runs for sign-off
+as release 1.3's, with the clocks at 0.833 and 1.666 ns.
+
+The bench counts in cycles, so the latencies (3 and 5 cycles) and the
+sustained rate (0.988 beats a cycle) are those of release 1.3. Sign-off's
+bench, coverage and mutant checks pass on the grade (run ``release-2.0``):
+98.4% of lines and 98.4% of branches, and mutants 29 of 30 and 19 of 20. The
+survivors are mutants 23 and 105, as in every release, because the RTL is
+equal and the draw follows the RTL's text. The reasons why no port sees them
+(section Surviving mutants) hold unchanged, since they depend on cycles and
+not on the period.
+
 Resets from other start states
 ------------------------------
 

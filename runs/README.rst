@@ -319,3 +319,23 @@ standard-cell and macro area in um2.
      - 0
      - 29,811
      - `release-1.3.rst <release-1.3.rst>`_
+   * - ``grade-1``
+     - ``0e0c2f1``
+     - Release 2.0, the 1.2 GHz grade: trial netlist and first full pass, with release 1.3's RTL unchanged; sign-off 28 passed, ``record`` failed as the grade had no row yet; work list from 1.0 GHz, flow against sign-off, hold buffers by class, SLVT swapped for LVT
+     - +39.2
+     - 0
+     - +5.11
+     - 0
+     - 0
+     - 29,694
+     - `grade-1.rst <grade-1.rst>`_
+   * - ``signoff-12``
+     - ``c14d6c4``, sources of ``1ff8aba``
+     - Release 2.0 after two more passes (run ``grade-2``): spares planned and placed by the flow, routed hold margin 15 ps, setup margin 10 ps, ``scan_en`` at the shift budget in the flow; ``signoff run`` with its figures recorded: SIGNOFF PASS
+     - +29.0
+     - 0
+     - +9.60
+     - 0
+     - 0
+     - 29,749
+     - `grade-2.rst <grade-2.rst>`_

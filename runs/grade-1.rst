@@ -86,9 +86,9 @@ this run's sign-off at 0.833 ns.
 No class fails. At 1.0 GHz the logic was 95% RVT because synthesis and repair
 had only LVT and RVT to choose from and took RVT wherever it met timing. With
 SLVT added and the period shorter, they put LVT and SLVT on these cones and
-sized them up, and the occupancy counter, whose carry rippled through eight
-``AO221x1`` cells, is now built as a faster carry network. The
-``cfg_clk`` read-data paths from the core reset synchronizer keep +143.0 ps.
+sized them up. The occupancy counter still carries through eight ``AO221``
+cells, all LVT in release 1.0, of which five are now SLVT. The ``cfg_clk``
+read-data paths from the core reset synchronizer keep +143.0 ps.
 
 Trial netlist and placement
 ---------------------------

@@ -110,8 +110,8 @@ with open(def_file) as text:
             break
         elif in_pins and words_in_line[:1] == ["-"]:
             name = words_in_line[1].replace("\\", "")
-        elif in_pins and name and "PLACED" in words_in_line:
-            at = words_in_line.index("PLACED")
+        elif in_pins and name and ("PLACED" in words_in_line or "FIXED" in words_in_line):
+            at = words_in_line.index("PLACED" if "PLACED" in words_in_line else "FIXED")
             ports[name] = pya.DPoint(float(words_in_line[at + 2]) / units, float(words_in_line[at + 3]) / units)
             name = None
 
