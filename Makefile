@@ -344,7 +344,7 @@ eco-own-checks: eco
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(ECO_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(ECO_FINAL_DEF) FLOORPLAN_CHAINS=$(ECO_FINAL_CHAINS) \
 	  || failed=1; \
-	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(ECO_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check $(ECO_VIEWS_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory release-compare || failed=1; \
 	echo "release 1.1 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$failed
@@ -409,7 +409,7 @@ spares-own-checks: spares
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(SPARES_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(SPARES_FINAL_DEF) \
 	  FLOORPLAN_CHAINS=$(SPARES_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
-	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(SPARES_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check $(SPARES_VIEWS_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory spares-reach || failed=1; \
 	$(MAKE) --no-print-directory spares-release-compare || failed=1; \
 	$(MAKE) --no-print-directory spares-netlist-compare || failed=1; \
@@ -517,7 +517,7 @@ metal-own-checks: metal
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(METAL_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(METAL_FINAL_DEF) \
 	  FLOORPLAN_CHAINS=$(METAL_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
-	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(METAL_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check $(METAL_VIEWS_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory metal-reach || failed=1; \
 	$(MAKE) --no-print-directory metal-routes || failed=1; \
 	$(MAKE) --no-print-directory metal-release-compare || failed=1; \
@@ -687,7 +687,7 @@ grade-own-checks: grade-final
 	$(MAKE) --no-print-directory vt-share VT_DEF=$(GRADE_FINAL_DEF) || failed=1; \
 	$(MAKE) --no-print-directory floorplan-check $(GRADE_VARS) FLOORPLAN_DEF=$(GRADE_FINAL_DEF) \
 	  FLOORPLAN_CHAINS=$(GRADE_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
-	$(MAKE) --no-print-directory orientation-check VIEWS_DIR=$(GRADE_VIEWS_DIR) || failed=1; \
+	$(MAKE) --no-print-directory orientation-check $(GRADE_VIEWS_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory grade-spares-reach || failed=1; \
 	$(MAKE) --no-print-directory grade-release-compare || failed=1; \
 	$(MAKE) --no-print-directory grade-bench || failed=1; \
