@@ -339,3 +339,13 @@ standard-cell and macro area in um2.
      - 0
      - 29,749
      - `grade-2.rst <grade-2.rst>`_
+   * - ``release-2.0``
+     - ``c14d6c4`` (tag ``v2.0``)
+     - ``make signoff GRADE_SIGNOFF_ARGS=--release`` from a clean checkout: releases 1.0 to 1.3 and 2.0 SIGNOFF PASS, release 2.0 with nothing open, own checks pass on all five; DRC seeds 2 to 4 on the grade, 262 windows, 14 of 23 clusters drawn
+     - +29.0
+     - 0
+     - +9.60
+     - 0
+     - 0
+     - 29,749
+     - `release-2.0.rst <release-2.0.rst>`_

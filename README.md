@@ -4,7 +4,8 @@ Ardmore-ECS is the Reed-Solomon segment sealer of a storage target. It takes hos
 writes on a 256-bit AXI4-Stream port, appends them to the open segment of each of
 eight streams, computes up to four parity shards in GF(2^8) on the fly, and sends
 data beats, parity beats and a remap record for each sealed segment to the write
-buffer. It is one flat ASAP7 block at 1.0 GHz with nine SRAM macros.
+buffer. It is one flat ASAP7 block at 1.0 GHz with nine SRAM macros, and
+release 2.0 is a 1.2 GHz grade of it for the same slot of the chip.
 
 ![Placed design: banks in two rows around their channels, logic in the centre band and channels](runs/images/placement.png)
 
@@ -15,7 +16,7 @@ integration notes for the chip team.
 
 ## Status
 
-Four releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
+Five releases are signed off. Release 1.0 is commit `e528fc5`, tagged `v1.0`
 (run `release-1.0`). Release 1.1 adds one function, a write that clears the
 error counters `HDR_ERRORS` and `TLAST_ERRORS`, made as an ECO on the routed
 database of release 1.0: commit `6c83274`, tagged `v1.1` (run
@@ -34,15 +35,31 @@ database (`spares/`, run `spares-1`). Release 1.3's changes are patches in
 (`metal/patch.txt`) that a script makes on release 1.2's database (run
 `metal-1`).
 
-From a clean checkout of `bb5ff06`, `make signoff` rebuilt release 1.0 and
-signed it off under `signoff/ardmore_ecs.toml`, then built the ECO on its
-layout (`signoff/ardmore_ecs_eco.toml`), added the spares
-(`signoff/ardmore_ecs_spares.toml`) and made the metal patch
-(`signoff/ardmore_ecs_metal.toml`), and signed each off, two at a time. The
-last three include the same locked limits and add a frozen table and their
-own goals. All four gave SIGNOFF PASS, release 1.3 with `--release`, and every
-own check passed on all four layouts (run `release-1.3`). The commits after
-`bb5ff06` change documents and records only. The figures below come from the
+Release 2.0 is the 1.2 GHz grade of release 1.3: `core_clk` at 0.833 ns with
+release 1.3's ports, registers and function, built through the whole flow
+again from its own sources (`rtl_1g2/`, which equals release 1.3's RTL,
+`constraints/ardmore_ecs_1g2_*.sdc`, `flow_1g2/`, `design_1g2.json`) under its
+own locked limits (`signoff/ardmore_ecs_1g2.toml`). It carries its own spare
+clusters, planned and placed by the flow, and its LEF has release 1.3's outline
+and pins, so either grade drops into the slot. Its release commit is
+`c14d6c4`, tagged `v2.0` (runs `grade-1`, `grade-2`, `signoff-12` and
+`release-2.0`).
+
+From a clean checkout of `c14d6c4`, `make signoff` rebuilt release 1.0 and
+signed it off under `signoff/ardmore_ecs.toml`, built the ECO on its layout
+(`signoff/ardmore_ecs_eco.toml`), added the spares
+(`signoff/ardmore_ecs_spares.toml`), made the metal patch
+(`signoff/ardmore_ecs_metal.toml`) and built release 2.0 from its own sources
+(`signoff/ardmore_ecs_1g2.toml`), and signed each off, releases 1.0, 1.1 and
+2.0 together and then 1.2 and 1.3. Releases 1.1 to 1.3 include release 1.0's
+locked limits and add a frozen table and their own goals, and release 2.0
+includes its own locked limits. All five gave SIGNOFF PASS, release 2.0 with
+`--release`, and every own check passed on all five layouts (run
+`release-2.0`). The final DEFs of releases 1.0 to 1.3 equal those of their
+release runs. After `c14d6c4`, commit `133b902` corrects how the own checks
+call the orientation check, which a clean run does not reach, and the other
+commits change documents and records only. 
+The figures below come from the
 runs in the last column, and every run is listed in
 [runs/README.rst](runs/README.rst). The hand-off, what changed between the
 releases, how a fix in metal is made and what the chip team must know are in
@@ -52,32 +69,32 @@ the integration notes (`doc/integration.rst`).
 
 ![Release 1.3: the three spares of cluster W3 and the patch's nine nets by layer](runs/images/metal.png)
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Runs |
-| --- | --- | --- | --- | --- | --- | --- |
-| Clock `core_clk` at SS, setup | 1.0 GHz | +70.0 ps | +69.8 ps | +69.6 ps | +66.4 ps, on the patched read path | `release-1.0` to `release-1.3` |
-| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | +9.80 ps | `release-1.0` to `release-1.3` |
-| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | met | `release-1.0` to `release-1.3` |
-| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | 0.988 | `release-1.0` to `release-1.3` |
-| Data latency | at most 5 cycles | 3 | 3 | 3 | 3 | `release-1.0` to `release-1.3` |
-| Parity latency | at most 7 cycles | 5 | 5 | 5 | 5 | `release-1.0` to `release-1.3` |
-| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | `release-1.0` to `release-1.3` |
-| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | 55.4 mW to budget; sign-off's 81.1 mW | `power-1`, `release-1.1`, `signoff-10`, `signoff-11` |
-| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | the same outline | `release-1.0` to `release-1.3` |
-| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | release 1.1's netlist with the patch | `release-1.0`, `release-1.1` |
-| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | none added, removed, moved or resized; 3 spares wired in | `route-3`, `eco-1`, `spares-1`, `metal-1` |
-| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | | `release-1.1` |
-| Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | | `release-1.2` |
-| Metal-only patch (release 1.3's own goals) | no cell added, removed, resized or moved, nets rerouted at most 12 (the 9 changed nets and a quarter more) | | | | 0, 0, 0, 0, 9 | `release-1.3` |
-| Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | 37.0 um at worst with the used spares counted as gone (every kind of the mix); 331 registers have no cluster with the mix's full counts within 40 um | `spares-1`, `metal-1` |
-| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2, the base layers and V0, V7, M8, V8 and M9 for release 1.3) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | all kept | `release-1.1` to `release-1.3` |
-| Masks made again | no target | | | | M1 to M7 and V1 to V6 (13); no other layer changed | `metal-1` |
-| Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | unchanged | `route-3`, `release-1.2` |
-| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | 0 router violations, no other net moved | `route-3`, `eco-1`, `spares-1`, `metal-1` |
-| SLVT share | at most 32% | 0% | 0% | 0% | 0% | `release-1.0` to `release-1.3` |
-| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | as specified | `release-1.0` to `release-1.3` |
-| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0` to `release-1.3` |
-| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2`, `release-1.3` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | `release-1.0` to `release-1.3` |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 at 1.2 GHz | Runs |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Clock `core_clk` at SS, setup | 1.0 GHz; 1.2 GHz for release 2.0 | +70.0 ps | +69.8 ps | +69.6 ps | +66.4 ps, on the patched read path | +29.0 ps at 1.2 GHz, on the read mux from AXI4-Lite into `u_config` | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Hold at SS and FF | met | +9.34 ps | +9.80 ps | +9.80 ps | +9.80 ps | +9.60 ps | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Paths between `core_clk` and `cfg_clk` | met with 50 ps of pin skew | met | met | met | met | met | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Sustained ingest, seals and headers included | at least 0.98 beats a cycle | 0.988 | 0.988 | 0.988 | 0.988 | 0.988 | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Data latency | at most 5 cycles | 3 | 3 | 3 | 3 | 3 | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Parity latency | at most 7 cycles | 5 | 5 | 5 | 5 | 5 | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Static IR drop at TT | within 2% per rail | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.73% VDD, 0.69% VSS | 0.87% VDD, 0.82% VSS, with the macros at 5.4 and 1.44 mW | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Power at TT (estimate: SRAMs at the specification's figures) | no target | 55.4 mW to budget; sign-off's 81.1 mW counts the SRAMs twice | 55.4 mW to budget; sign-off's 81.1 mW | 55.4 mW to budget; sign-off's 81.1 mW, the spares' leakage 0.09 uW | 55.4 mW to budget; sign-off's 81.1 mW | 66.4 mW to budget; sign-off's 96.95 mW counts the SRAMs twice | `power-1`, `release-1.1`, `signoff-10`, `signoff-11`, `grade-2` |
+| Die area | 58,650 to 58,660 um2 (the outline of the RTL freeze) | 58,658 um2, 276.3 x 212.3 um | the same outline | the same outline | the same outline | the same outline; LEF outline and pins equal to release 1.3's | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Cells | about 47,000 in the plan; the block specification (section Cells and threshold voltages) corrects it to what the full RTL synthesizes to at 4 engines | 32,687 synthesized (sign-off counts 32,678 logic cells) | 32,695 synthesized (32,686) | release 1.1's netlist | release 1.1's netlist with the patch | 32,546 synthesized (sign-off counts 32,525 logic cells), release 1.3's RTL unchanged | `release-1.0`, `release-1.1`, `signoff-12`, `release-2.0` |
+| Placed instances | no target | 40,980 cells after routing, 7,359 taps, 9 macros | 408 added, 105 removed, none moved or resized | 825 spare and tie cells added (2.0% of the logic cells), none removed, moved or resized | none added, removed, moved or resized; 3 spares wired in | 41,193 cells after routing with 759 spare and tie cells, laid out anew | `route-3`, `eco-1`, `spares-1`, `metal-1`, `signoff-12`, `release-2.0` |
+| ECO size (release 1.1's own goals) | cells added at most 450, removed at most 105, moved 0, nets rerouted at most 750 | | 408, 105, 0, 690 | | | | `release-1.1` |
+| Spares (release 1.2's own goals) | cells added 775 as sign-off counts them (825 less the 50 spare flops, which it counts with the clock tree), none removed, resized or moved, nets rerouted at most 188 | | | 775, 0, 0, 0, 177 | | | `release-1.2` |
+| Metal-only patch (release 1.3's own goals) | no cell added, removed, resized or moved, nets rerouted at most 12 (the 9 changed nets and a quarter more) | | | | 0, 0, 0, 0, 9 | | `release-1.3` |
+| Spares' reach | every register within 40 um of a cluster with the whole mix | | | 37.0 um at worst | 37.0 um at worst with the used spares counted as gone (every kind of the mix); 331 registers have no cluster with the mix's full counts within 40 um | 38.08 um at worst, 23 clusters of its own, planned and placed by the flow | `spares-1`, `metal-1`, `signoff-12`, `release-2.0` |
+| Frozen from the release before | ports, pins, pin order, outline, placement, clock tree (and the netlist for release 1.2, the base layers and V0, V7, M8, V8 and M9 for release 1.3) | | all kept; 105 removed gates excepted | all kept; `spare_*` excepted | all kept | nothing: a new layout in the same slot | `release-1.1` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Masks made again | no target | | | | M1 to M7 and V1 to V6 (13); no other layer changed | all | `metal-1`, `signoff-12`, `release-2.0` |
+| Utilization at start | 52% | 51.5% after placement | unchanged | 52.1% with the spares | unchanged | 52.0% with the spares | `route-3`, `release-1.2`, `signoff-12`, `release-2.0` |
+| Routing congestion (R10) | no overflow | none, 0 router violations | 0 router violations | 0 router violations | 0 router violations, no other net moved | no overflow, 0 router violations | `route-3`, `eco-1`, `spares-1`, `metal-1`, `grade-2` |
+| SLVT share | at most 32% | 0% | 0% | 0% | 0% | 2.4% | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Layers | M1 to M7, grid ending on M7 | as specified | as specified | as specified | as specified | as specified | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Coverage | at least 90% of lines and branches | 98.4% of lines, 98.4% of branches | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | 98.4%, 98.4% | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
+| Mutants | at least 85% of all and 70% of control | 96.7%, 95% | 96.7%, 95%; two further draws leave no survivor | 96.7%, 95% | 96.7%, 95% | 96.7%, 95% | `release-1.0`, `release-1.1`, `signoff-9`, `release-1.2`, `release-1.3`, `signoff-12`, `release-2.0` |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 30 checks with the lock, nothing open | SIGNOFF PASS with `--release`, 29 checks with the lock, nothing open | `release-1.0` to `release-1.3`, `signoff-12`, `release-2.0` |
 
 ### Closed, open and weak
 
@@ -120,6 +137,19 @@ counted as gone, the netlist and route comparisons, DRC on every window that
 a changed wire crosses, the integration notes (section Release 1.3) and the
 reasons why no port sees mutant 105 (verification page), and its release run
 (`release-1.3`).
+
+Closed for release 2.0: the grade's locked limits copied with the lock, its
+sources, constraints at 0.833 ns, flow folder and sign-off configuration, the
+locked bench passing on its RTL at 4 and 2 engines, the work list from the
+1.0 GHz sign-off with no RTL change needed (block specification, section
+Release 2.0, the 1.2 GHz grade), the first full pass and the flow's margins
+set from the table of flow against sign-off (`grade-1`), the threshold-voltage
+plan with the swap of SLVT for LVT, the floorplan and clock derivations, the
+hold buffers by class, spares planned and placed by the flow with no near
+pair, the reach on the final layout, the power by corner and flavour and the
+IR drop left to the chip (integration notes, section Release 2.0, the 1.2 GHz
+grade), its views compared with release 1.3's, its own checks, and its
+release run (`release-2.0`).
 
 What stays open or weak, in every release unless stated:
 
@@ -184,6 +214,22 @@ What stays open or weak, in every release unless stated:
 - Release 1.1's bench does not test a clear whose response a `cfg_rst_n`
   pulse alone drops, which the interface specification lets take effect once
   or not at all.
+- Release 2.0 has +29.0 ps of setup at SS, on the read mux from the
+  AXI4-Lite slave into `u_config` between the clocks, and +9.60 ps of hold at
+  FF on a scan path. The flow reads three ingest inputs up to 5.4 ps above
+  sign-off, which its 10 ps setup margin covers (run `grade-2`). Its hold
+  buffers between the clocks grew from 86 to 296 and on scan links from 72 to
+  159 against release 1.0, for the reasons the block specification gives.
+- Release 2.0's SLVT cells (2.4%) leak more than its LVT and RVT cells
+  together, and 163 of them sit in the `scan_en` tree, which only shift mode
+  uses; they were not traced further. Its spare plan gave 23 clusters on the
+  final placement and 21 on an earlier one, so the count follows the
+  placement.
+- Release 2.0's DRC, as every release's, checks sampled windows. The default
+  draw and seeds 2 to 4 passed and took 262 of the 616 windows together, which
+  hold 413 of the 759 spare and tie cells; no draw took a cell of `C5`, `E1`,
+  `E2`, `E5`, `U0A`, `U2A`, `U2B`, `U3B` or `W3`, where only the router's own
+  check ran (run `release-2.0`).
 - A mirrored (`FN`) copy of the block is allowed by the integration notes.
   It has no layout run of its own; `make orientation-check` places the LEF
   view at `N` and `FN` on a chip's tracks and finds every signal pin on a
@@ -229,7 +275,12 @@ in [tools/README.rst](tools/README.rst). `build/` holds every generated file.
 | `make metal` | Release 1.3's metal-only patch on release 1.2's routed database: DEF and GDS in `build/metal/pnr/final/`, the record of its changes in `build/metal/pnr/reports/metal_changes.rpt` |
 | `make metal-views`, `make metal-own-checks` | Release 1.3's hand-off views in `build/metal/views/`, and the project's own checks on its layout |
 | `make metal-reach`, `make metal-routes`, `make metal-release-compare`, `make metal-netlist-compare`, and each `-bad` target | Reach with the used spares counted as gone, the routes and the netlist against release 1.2's, the views against release 1.2's, and the checks on bad inputs |
-| `make signoff` | Everything from a clean checkout to GDS and the views of the four releases, then `signoff run` for each, two at a time, and the project's own checks for each (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS`, `SPARES_SIGNOFF_ARGS` and `METAL_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0, 1.1, 1.2 and 1.3) |
+| `make grade-synth`, `make grade-place` to `make grade-final`, `make grade-sdc-check`, `make grade-lint` | Release 2.0, the 1.2 GHz grade: its synthesis, layout stages and checks in `build/1g2/`, with its spare clusters placed by the flow |
+| `make grade-bench` | Release 1.3's locked bench, built from its patched copy, against the grade's RTL at 4 and 2 engines and 0.833 ns |
+| `make grade-views`, `make grade-own-checks` | The grade's hand-off views in `build/1g2/views/`, and the project's own checks on its layout |
+| `make grade-spares-reach`, `make grade-release-compare`, `make grade-port-compare`, and each `-bad` target | The grade's spare reach, its views against release 1.3's (outline and pins held), its port timing against release 1.3's, and the checks on bad inputs |
+| `make grade-correlation`, `make grade-hold-classes`, `make grade-power`, `make grade-images`, `make grade-drc-seeds` | The flow's timing against sign-off's, hold buffers by class, power by corner and threshold voltage, the pictures, and DRC on further windows of the grade |
+| `make signoff` | Everything from a clean checkout to GDS and the views of the five releases, then `signoff run` for each, releases 1.0, 1.1 and 2.0 together and then 1.2 and 1.3, and the project's own checks for each (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS`, `SPARES_SIGNOFF_ARGS`, `METAL_SIGNOFF_ARGS` and `GRADE_SIGNOFF_ARGS` pass `--record` or `--release` to the run of release 1.0, 1.1, 1.2, 1.3 and 2.0) |
 | `make ci` | The CI steps below |
 
 The test command that CI runs is `bash .ci/run`. For release 1.0 it runs the
@@ -249,6 +300,12 @@ whose equivalence sign-off proves in `make signoff`. For release 1.2 it runs
 changes no RTL, so its bench, coverage and mutants are release 1.1's. For
 release 1.3 it applies release 1.1's patches and those in `metal/` to a copy,
 runs the patched reference model's tests and `signoff run
-signoff/ardmore_ecs_metal.toml --only lock,design,bench,coverage,mutants` on
-it. The layouts of releases 1.2 and 1.3 are built and signed off only in
-`make signoff`. CI ends with a line `N passed, N failed`.
+signoff/ardmore_ecs_metal.toml --only lock,design` on it. Release 1.3's bench,
+coverage and mutant checks moved from CI to `make signoff` with release 2.0,
+to keep CI within 20 minutes; release 2.0 runs the same bench on the same
+function. For release 2.0 it runs `signoff run signoff/ardmore_ecs_1g2.toml
+--only lock,design,bench,coverage,mutants`, the grade's flow through global
+placement, started in the background beside the sign-off steps, and `signoff
+run --early` on its placed DEF. The layouts of releases 1.2, 1.3 and 2.0 are
+built to GDS and signed off only in `make signoff`. CI ends with a line `N
+passed, N failed`; on `4df0079` it passed 19 steps in 17.6 minutes.
