@@ -308,4 +308,4 @@ function. For release 2.0 it runs `signoff run signoff/ardmore_ecs_1g2.toml
 placement, started in the background beside the sign-off steps, and `signoff
 run --early` on its placed DEF. The layouts of releases 1.2, 1.3 and 2.0 are
 built to GDS and signed off only in `make signoff`. CI ends with a line `N
-passed, N failed`; on `4df0079` it passed 19 steps in 17.6 minutes.
+passed, N failed`; on `f7df9ec` it passed 19 steps in 13.2 minutes.
