@@ -106,19 +106,19 @@ vt-share:
 
 # Full build to GDS, the hand-off views, sign-off and the project's own checks, for release 1.0, then for the
 # ECO of release 1.1 on its layout, release 1.2's spare cells on release 1.1's layout, release 1.3's metal-only
-# patch on release 1.2's layout and the 1.2 GHz grade of release 2.0 from its own sources. SIGNOFF_ARGS passes
-# --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release 1.1's, SPARES_SIGNOFF_ARGS to
-# release 1.2's, METAL_SIGNOFF_ARGS to release 1.3's and GRADE_SIGNOFF_ARGS to release 2.0's. Releases 1.0, 1.1
-# and 2.0 are signed off together on SIGNOFF_WAVE_JOBS threads each, then 1.2 and 1.3 on SIGNOFF_JOBS, each with
-# its console in build/signoff/release-*.log, and the own checks of the five layouts follow.
+# patch on release 1.2's layout, the 1.2 GHz grade of release 2.0 and the compact slot of release 3.0 from their own
+# sources. SIGNOFF_ARGS passes --record or --release to release 1.0's sign-off run, ECO_SIGNOFF_ARGS to release
+# 1.1's, SPARES_SIGNOFF_ARGS to release 1.2's, METAL_SIGNOFF_ARGS to release 1.3's, GRADE_SIGNOFF_ARGS to release
+# 2.0's and COMPACT_SIGNOFF_ARGS to release 3.0's. Releases 1.0, 1.1 and 2.0 are signed off together, then 1.2,
+# 1.3 and 3.0, on SIGNOFF_WAVE_JOBS threads each, each with its console in build/signoff/release-*.log, and the
+# own checks of the six layouts follow.
 FINAL_DEF := build/pnr/final/6_final.def
 FINAL_NETLIST := build/pnr/results/6_final.v
 FINAL_CHAINS := build/pnr/results/scan_chains.txt
-SIGNOFF_JOBS ?= 7
 SIGNOFF_WAVE_JOBS ?= 5
 SIGNOFF_LOGS := build/signoff
 .PHONY: signoff own-checks
-signoff: final views eco eco-views spares spares-views metal metal-views grade-views
+signoff: final views eco eco-views spares spares-views metal metal-views grade-views compact-views
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.0.log 2>&1 & \
 	first=$$!; \
@@ -127,17 +127,20 @@ signoff: final views eco eco-views spares spares-views metal metal-views grade-v
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(GRADE_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-2.0.log 2>&1 & \
 	third=$$!; \
 	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.2.log 2>&1 & \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(SPARES_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.2.log 2>&1 & \
 	first=$$!; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.3.log 2>&1 & \
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(METAL_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-1.3.log 2>&1 & \
 	second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	for release in 1.0 1.1 1.2 1.3 2.0; do echo "=== release $$release sign-off"; cat $(SIGNOFF_LOGS)/release-$$release.log; done; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(SIGNOFF_WAVE_JOBS) $(COMPACT_SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/release-3.0.log 2>&1 & \
+	third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	for release in 1.0 1.1 1.2 1.3 2.0 3.0; do echo "=== release $$release sign-off"; cat $(SIGNOFF_LOGS)/release-$$release.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	$(MAKE) --no-print-directory metal-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	exit $$status
 
 own-checks: final
@@ -646,7 +649,8 @@ GRADE_VARS = RTL_FILES="$(GRADE_RTL)" SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=con
 	SDC_CHECK_FILES="$(foreach mode,func shift flow,constraints/$(TOP)_1g2_$(mode).sdc)"
 GRADE_STEPS := synth sdc-check equiv-synth floorplan place cts grt route final equiv-placed pnr-images \
 	pnr-routed-image vt-share floorplan-check
-.PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-bench grade-lint ci-grade-signoff-function ci-grade-early
+.PHONY: $(addprefix grade-,$(GRADE_STEPS)) grade-bench grade-lint ci-grade-signoff-function ci-grade-early \
+	ci-grade-signoff-lock
 
 $(addprefix grade-,$(GRADE_STEPS)): grade-%:
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)
@@ -658,6 +662,9 @@ grade-lint:
 grade-bench: $(METAL_STAMP)
 	$(MAKE) --no-print-directory -C $(METAL_SRC) bench bench-n2 RTL_FILES="$(abspath $(GRADE_RTL))" \
 	  BENCH_DIR=build/tb_1g2 BENCH_PERIOD_NS=0.833
+
+ci-grade-signoff-lock:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design -j 8 --out $(CI_DIR)/grade_lock
 
 ci-grade-signoff-function: $(METAL_STAMP)
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/grade_function
@@ -847,3 +854,302 @@ grade-port-compare:
 	  python3 scripts/compare_ports.py --old $(METAL_VIEWS_DIR)/work/flat_$$corner.tsv \
 	    --new $(GRADE_VIEWS_DIR)/work/flat_$$corner.tsv || exit 1; \
 	done
+
+# Release 3.0: release 1.3's function at the 1.0 GHz targets in the compact slot of 254.172 x 196.2 um. It is
+# synthesized from release 1.3's own RTL, the patched copy that make metal-src writes (no third copy of the RTL),
+# with release 1.0's constraints, and laid out with flow_compact/ and design_compact.json in build/compact. Each
+# step runs this Makefile's own rule for release 1.0 in a make of its own, as for release 2.0.
+COMPACT_DIR ?= build/compact
+COMPACT_SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+COMPACT_FINAL_DEF = $(COMPACT_DIR)/pnr/final/6_final.def
+COMPACT_FINAL_NETLIST = $(COMPACT_DIR)/pnr/results/6_final.v
+COMPACT_FINAL_CHAINS = $(COMPACT_DIR)/pnr/results/scan_chains.txt
+COMPACT_VARS = RTL_FILES="$(METAL_RTL)" SYNTH_DIR=build/compact/synth SYNTH_SDC=constraints/$(TOP)_func.sdc \
+	SYNTH_VT="LVT RVT" EQ_DIR=$(COMPACT_DIR)/eq PNR_DIR=$(COMPACT_DIR)/pnr PNR_FLOW_DIR=flow_compact \
+	PNR_NETLIST=build/compact/synth/$(TOP).v PNR_SDC=constraints/$(TOP)_flow.sdc \
+	PNR_LIMITS=signoff/$(TOP)_compact.limits.toml PLACED_NETLIST=$(COMPACT_DIR)/pnr/results/3_place.v \
+	PLACED_DEF=$(COMPACT_DIR)/pnr/results/3_place.def PLACED_VERILOG=$(COMPACT_DIR)/pnr/results/3_place.v \
+	CHECK_VT="LVT RVT" ECO_SYNTHESIS=1 METAL_SYNTHESIS=1
+COMPACT_STEPS := synth sdc-check equiv-synth floorplan place cts grt route final equiv-placed pnr-images \
+	pnr-routed-image vt-share floorplan-check
+.PHONY: $(addprefix compact-,$(COMPACT_STEPS))
+
+$(addprefix compact-,$(COMPACT_STEPS)): compact-%: $(METAL_STAMP)
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+# Release 3.0's hand-off views and the project's own checks on its layout
+COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks
+COMPACT_VIEWS_DIR := $(COMPACT_DIR)/views
+COMPACT_VIEWS_ARGS = $(COMPACT_VARS) VIEWS_ODB=$(COMPACT_DIR)/pnr/results/6_final.odb VIEWS_DIR=$(COMPACT_VIEWS_DIR) \
+	VIEWS_CHAINS=$(COMPACT_FINAL_CHAINS) VIEWS_VT="LVT RVT" VIEWS_CONSTRAINTS=constraints/$(TOP) \
+	VIEWS_UNCHAINED='spare_*' SCAN_UNCHAINED='spare_*'
+.PHONY: compact-views compact-own-checks
+
+compact-views: compact-final
+	$(MAKE) --no-print-directory views $(COMPACT_VIEWS_ARGS)
+
+compact-own-checks: compact-final
+	@failed=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_FINAL_NETLIST) SCAN_CHAINS=$(COMPACT_FINAL_CHAINS) \
+	  SCAN_UNCHAINED='spare_*' CHECK_DIR=$(COMPACT_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory reset-x reset-x-placed RESET_RTL="$(METAL_RTL)" \
+	  RESET_SYNTH_NETLIST=$(COMPACT_DIR)/synth/$(TOP).v RESET_PLACED_NETLIST=$(COMPACT_FINAL_NETLIST) \
+	  CHECK_DIR=$(COMPACT_CHECK_DIR) || failed=1; \
+	$(MAKE) --no-print-directory vt-share VT_DEF=$(COMPACT_FINAL_DEF) || failed=1; \
+	$(MAKE) --no-print-directory floorplan-check $(COMPACT_VARS) FLOORPLAN_DEF=$(COMPACT_FINAL_DEF) \
+	  FLOORPLAN_CHAINS=$(COMPACT_FINAL_CHAINS) FLOORPLAN_UNCHAINED='spare_*' || failed=1; \
+	$(MAKE) --no-print-directory orientation-check $(COMPACT_VIEWS_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory compact-spares-reach || failed=1; \
+	$(MAKE) --no-print-directory compact-release-compare || failed=1; \
+	$(MAKE) --no-print-directory compact-bench || failed=1; \
+	echo "release 3.0 own checks: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$failed
+
+# Release 3.0's spare clusters, planned on the legalized placement and placed by the flow
+# (flow_compact/spare_cells.tcl), checked against the reach and mix of release 1.2
+COMPACT_SPARES_DEF ?= $(COMPACT_FINAL_DEF)
+COMPACT_SPARES_BAD := $(COMPACT_DIR)/checks/spares_bad
+.PHONY: compact-spares-reach compact-spares-reach-bad
+compact-spares-reach:
+	$(SPARES_REACH) $(COMPACT_SPARES_DEF)
+
+# Each part of the check seen to fail: the cluster nearest to the most registers taken out, and the first
+# cluster without its full adder. The cluster names come from the compact layout's own plan, so they are read from
+# the check's table of the good layout.
+compact-spares-reach-bad:
+	rm -rf $(COMPACT_SPARES_BAD)
+	mkdir -p $(COMPACT_SPARES_BAD)
+	$(SPARES_REACH) $(COMPACT_SPARES_DEF) > $(COMPACT_SPARES_BAD)/good.log || \
+	  { cat $(COMPACT_SPARES_BAD)/good.log; echo "compact-spares-reach-bad: the good layout fails already"; exit 1; }
+	@awk '/^spares-reach: clusters/ { table = 1; next } /^spares-reach: .nearest/ { table = 0 } \
+	  table && $$1 != "name" { if (first == "") first = $$1; if ($$6 + 0 > most) { most = $$6 + 0; busiest = $$1 } } \
+	  END { if (busiest == "" || first == "") exit 1; print busiest, first }' \
+	  $(COMPACT_SPARES_BAD)/good.log > $(COMPACT_SPARES_BAD)/clusters.txt || \
+	  { echo "compact-spares-reach-bad: no cluster table in $(COMPACT_SPARES_BAD)/good.log"; exit 1; }
+	read busiest first < $(COMPACT_SPARES_BAD)/clusters.txt; \
+	python3 scripts/drop_cluster.py $(COMPACT_SPARES_DEF) $$busiest $(COMPACT_SPARES_BAD)/no_cluster.def && \
+	python3 scripts/drop_cluster.py $(COMPACT_SPARES_DEF) $$first $(COMPACT_SPARES_BAD)/no_kind.def --kind FAx1
+	@for case in no_cluster no_kind; do \
+	  if $(SPARES_REACH) $(COMPACT_SPARES_BAD)/$$case.def > $(COMPACT_SPARES_BAD)/$$case.log 2>&1; then \
+	    echo "compact-spares-reach-bad: the $$case case passed, but should have failed"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(COMPACT_SPARES_BAD)/$$case.log; \
+	done
+	@grep -q '^FAIL: [0-9]* registers are farther' $(COMPACT_SPARES_BAD)/no_cluster.log || \
+	  { echo "compact-spares-reach-bad: the no_cluster case failed, but not on the reach"; exit 1; }
+	@grep -q "^FAIL: cluster $$(cut -d' ' -f2 $(COMPACT_SPARES_BAD)/clusters.txt) is incomplete" \
+	  $(COMPACT_SPARES_BAD)/no_kind.log || \
+	  { echo "compact-spares-reach-bad: the no_kind case failed, but not on the cluster's mix"; exit 1; }
+	@echo "compact-spares-reach-bad: both bad inputs failed, as they should"
+
+# Hold buffers of the compact layout's routed design by the kind of path they serve, at FF
+.PHONY: compact-hold-classes
+compact-hold-classes: VIEWS_VT = LVT RVT
+compact-hold-classes: $(COMPACT_FINAL_DEF)
+	HOLD_LEFS="$(PNR_LEFS)" HOLD_LIBS="$(call views_libs,FF)" HOLD_DEF=$(COMPACT_FINAL_DEF) HOLD_SDC=constraints/$(TOP)_flow.sdc \
+	  HOLD_SPEF=$(COMPACT_DIR)/pnr/results/6_final.spef HOLD_CHAINS=$(COMPACT_FINAL_CHAINS) \
+	  openroad -no_init -no_splash -threads 4 -exit flow_compact/report_hold_classes.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING STA-1212' | tee $(COMPACT_DIR)/pnr/reports/hold_classes.rpt; exit $${PIPESTATUS[0]}
+
+# The flow's timing of the compact layout's routed design against sign-off's, on sign-off's worst endpoints of each
+# mode, corner and check. Both read the same netlist and constraints, the flow with its own extraction and
+# sign-off with its own libraries and SPEF of each corner from the run in COMPACT_CORRELATION_RUN.
+COMPACT_CORRELATION_RUN ?= build/signoff/$(TOP)_compact
+COMPACT_CORRELATION_DIR := $(COMPACT_DIR)/timing/correlation
+COMPACT_CORRELATION_BELOW_PS ?= 200
+compact_corner_libs = $(wildcard $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*))) \
+	$(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+COMPACT_CORRELATION_CASES := func:SS:max func:SS:min func:FF:min func:FF:max shift:SS:max shift:FF:min
+.PHONY: compact-correlation
+compact-correlation: $(COMPACT_FINAL_DEF)
+	@mkdir -p $(COMPACT_CORRELATION_DIR)
+	@failed=0; \
+	for case in $(COMPACT_CORRELATION_CASES); do \
+	  IFS=: read mode corner delay <<< "$$case"; \
+	  libs="$$([ $$corner = SS ] && echo '$(call compact_corner_libs,SS)' || echo '$(call compact_corner_libs,FF)')"; \
+	  base=$(COMPACT_CORRELATION_DIR)/$${mode}_$${corner}_$${delay}; \
+	  CLASS_LIBS="$$libs" CLASS_LEFS="$(PNR_LEFS)" CLASS_DEF=$(COMPACT_FINAL_DEF) \
+	    CLASS_SPEF=$(COMPACT_DIR)/pnr/results/6_final.spef CLASS_SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLASS_DELAY=$$delay CLASS_BELOW_PS=$(COMPACT_CORRELATION_BELOW_PS) CLASS_LIST=$$base.flow.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_classes.tcl > $$base.flow.log 2>&1 & \
+	  signoff_libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+	    $(COMPACT_CORRELATION_RUN)/timing/$$mode/$$corner/sta.tcl | tr -d '"'); \
+	  [ -n "$$signoff_libs" ] || { echo "compact-correlation: no libraries in sign-off's $$mode $$corner session"; exit 1; }; \
+	  CLASS_LIBS="$$signoff_libs" CLASS_ODB=$(COMPACT_CORRELATION_RUN)/layout/final.odb \
+	    CLASS_SPEF=$(COMPACT_CORRELATION_RUN)/parasitics/$$corner.spef CLASS_SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLASS_DELAY=$$delay CLASS_BELOW_PS=$(COMPACT_CORRELATION_BELOW_PS) CLASS_LIST=$$base.signoff.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_classes.tcl > $$base.signoff.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "compact-correlation: a timing session failed, logs in $(COMPACT_CORRELATION_DIR)"; exit 1; }
+	python3 scripts/correlate_timing.py --below $(COMPACT_CORRELATION_BELOW_PS) \
+	  $(foreach case,$(COMPACT_CORRELATION_CASES),--case $(subst :,_,$(case)) \
+	  $(COMPACT_CORRELATION_DIR)/$(subst :,_,$(case)).flow.tsv $(COMPACT_CORRELATION_DIR)/$(subst :,_,$(case)).signoff.tsv) \
+	  | tee $(COMPACT_CORRELATION_DIR)/correlation.txt
+
+# Release 3.0's abstract against release 1.3's: the outline and the pin positions change with the slot, the pins,
+# their layers and edges and the order of the east groups must not
+COMPACT_RELEASE_COMPARE = python3 scripts/compare_outline.py
+COMPACT_BAD := $(COMPACT_DIR)/checks/release_bad
+.PHONY: compact-release-compare compact-release-compare-bad
+compact-release-compare:
+	$(COMPACT_RELEASE_COMPARE) --old $(METAL_VIEWS_DIR)/$(TOP).lef --new $(COMPACT_VIEWS_DIR)/$(TOP).lef
+
+# The check seen to fail: an ingest pin moved to the east edge of the compact layout's abstract
+compact-release-compare-bad:
+	rm -rf $(COMPACT_BAD)
+	mkdir -p $(COMPACT_BAD)
+	python3 scripts/move_lef_pin.py $(COMPACT_VIEWS_DIR)/$(TOP).lef 's_axis_tvalid' $(COMPACT_BAD)/$(TOP).lef
+	@if $(COMPACT_RELEASE_COMPARE) --old $(METAL_VIEWS_DIR)/$(TOP).lef --new $(COMPACT_BAD)/$(TOP).lef \
+	    > $(COMPACT_BAD)/pin.log 2>&1; then \
+	  echo "compact-release-compare-bad: the moved pin passed, but should have failed"; exit 1; \
+	fi
+	@grep '^FAIL' $(COMPACT_BAD)/pin.log
+	@grep -q '^FAIL: 1 pins changed edge, such as s_axis_tvalid' $(COMPACT_BAD)/pin.log || \
+	  { echo "compact-release-compare-bad: the case failed, but not on the pin"; exit 1; }
+	@echo "compact-release-compare-bad: the moved pin failed, as it should"
+
+# Pictures of release 3.0, committed under runs/images: the placement with the five worst setup paths of the
+# sign-off run in COMPACT_CORRELATION_RUN, and the congestion map of the global route
+COMPACT_IMAGES := $(COMPACT_DIR)/images
+.PHONY: compact-images
+compact-images: $(COMPACT_FINAL_DEF) compact-pnr-images
+	@mkdir -p $(COMPACT_IMAGES)
+	signoff_libs=$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' \
+	  $(COMPACT_CORRELATION_RUN)/timing/func/SS/sta.tcl | tr -d '"'); \
+	[ -n "$$signoff_libs" ] || { echo "compact-images: no libraries in sign-off's func SS session"; exit 1; }; \
+	CLASS_LIBS="$$signoff_libs" CLASS_ODB=$(COMPACT_CORRELATION_RUN)/layout/final.odb \
+	  CLASS_SPEF=$(COMPACT_CORRELATION_RUN)/parasitics/SS.spef CLASS_SDC=constraints/$(TOP)_func.sdc \
+	  CLASS_BELOW_PS=$(COMPACT_CORRELATION_BELOW_PS) CLASS_LIST=$(COMPACT_IMAGES)/worst_setup.tsv \
+	  CLASS_PATHS=$(COMPACT_IMAGES)/worst_paths.tsv CLASS_PATH_COUNT=5 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/endpoint_classes.tcl > $(COMPACT_IMAGES)/worst_setup.log 2>&1 \
+	  || { tail -20 $(COMPACT_IMAGES)/worst_setup.log; exit 1; }
+	LEF_FILES="$(PNR_LEFS)" DEF_FILE=$(COMPACT_FINAL_DEF) PATHS=$(COMPACT_IMAGES)/worst_paths.tsv \
+	  OUT_FILE=$(COMPACT_IMAGES)/paths.png TITLE="Release 3.0 in the compact slot: five worst setup paths at SS" \
+	  $(PNR_KLAYOUT) -zz -r scripts/path_picture.py > $(COMPACT_IMAGES)/paths.log 2>&1 \
+	  || { tail -20 $(COMPACT_IMAGES)/paths.log; exit 1; }
+	cat $(COMPACT_IMAGES)/paths.log
+	magick $(COMPACT_IMAGES)/paths.png -resize 800x -colors 256 runs/images/compact_paths.png
+	magick $(COMPACT_DIR)/pnr/images/grt_congestion.png -resize 700x -colors 256 runs/images/compact_congestion.png
+
+# Release 3.0's power by corner and threshold voltage, with the activity and the parasitics of each corner of
+# the sign-off run in COMPACT_CORRELATION_RUN (its TT figures equal sign-off's own)
+COMPACT_POWER_DIR := $(COMPACT_DIR)/power
+.PHONY: compact-power
+compact-power:
+	@mkdir -p $(COMPACT_POWER_DIR)
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  POWER_RUN=$(COMPACT_CORRELATION_RUN) POWER_CORNER=$$corner POWER_TABLE=$(COMPACT_POWER_DIR)/$$corner.tsv \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/power_corner.tcl > $(COMPACT_POWER_DIR)/$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "compact-power: a corner failed, logs in $(COMPACT_POWER_DIR)"; exit 1; }
+	@for corner in SS TT FF; do \
+	  echo "compact-power: $$corner"; python3 scripts/power_by_vt.py $(COMPACT_POWER_DIR)/$$corner.tsv || exit 1; \
+	done | tee $(COMPACT_POWER_DIR)/power.txt
+
+# Release 3.0's port timing against release 1.3's at each corner, by interface, from each views check's flat timing
+.PHONY: compact-port-compare
+compact-port-compare:
+	@for corner in ss ff; do \
+	  echo "compact-port-compare: $$corner"; \
+	  python3 scripts/compare_ports.py --old $(METAL_VIEWS_DIR)/work/flat_$$corner.tsv \
+	    --new $(COMPACT_VIEWS_DIR)/work/flat_$$corner.tsv || exit 1; \
+	done
+
+
+# The locked bench of release 1.3 against the RTL that release 3.0 builds from, at 4 and at 2 engines
+.PHONY: compact-bench ci-compact-signoff-function ci-compact-early compact-lint
+compact-bench: $(METAL_STAMP)
+	$(MAKE) --no-print-directory -C $(METAL_SRC) bench bench-n2 RTL_FILES="$(abspath $(METAL_RTL))" \
+	  BENCH_DIR=build/tb_compact
+
+compact-lint: $(METAL_STAMP)
+	$(MAKE) --no-print-directory lint RTL_FILES="$(METAL_RTL)"
+
+ci-compact-signoff-function: $(METAL_STAMP)
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/compact_function
+
+# Release 3.0's constraints and taps on its placed design
+ci-compact-early: compact-place
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_DIR)/pnr/results/3_place.def --out $(CI_DIR)/compact_early
+
+# The floorplan check takes each level's targets from its flow folder. Seen to fail: release 1.0's placed design
+# with release 3.0's targets, release 3.0's with release 1.0's, and release 3.0's with 400 cells of a channel
+# packed into the 10 um in front of a bank's pins.
+FLOORPLAN_BAD := $(COMPACT_DIR)/checks/floorplan_bad
+.PHONY: compact-floorplan-check-bad
+compact-floorplan-check-bad: $(PLACED_DEF)
+	$(MAKE) --no-print-directory compact-place
+	@rm -rf $(FLOORPLAN_BAD)
+	@mkdir -p $(FLOORPLAN_BAD)
+	PACK_LEFS="$(PNR_LEFS)" PACK_DEF=$(COMPACT_DIR)/pnr/results/3_place.def PACK_COUNT=400 \
+	  PACK_OUT=$(FLOORPLAN_BAD)/packed.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/pack_bins.tcl > $(FLOORPLAN_BAD)/packed_def.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_BAD)/packed_def.log; exit 1; }
+	@for case in "release_1_0_with_3_0 $(PLACED_DEF) build/pnr/results/scan_chains_place.txt flow_compact" \
+	    "release_3_0_with_1_0 $(COMPACT_DIR)/pnr/results/3_place.def $(COMPACT_DIR)/pnr/results/scan_chains_place.txt flow" \
+	    "packed $(FLOORPLAN_BAD)/packed.def $(COMPACT_DIR)/pnr/results/scan_chains_place.txt flow_compact"; do \
+	  set -- $$case; \
+	  if $(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$$2 FLOORPLAN_CHAINS=$$3 PNR_FLOW_DIR=$$4 \
+	      > $(FLOORPLAN_BAD)/$$1.log 2>&1; then \
+	    echo "compact-floorplan-check-bad: the $$1 case passed, but should have failed"; exit 1; \
+	  fi; \
+	  echo "compact-floorplan-check-bad: $$1"; grep '^FAIL' $(FLOORPLAN_BAD)/$$1.log; \
+	done
+	@grep -q '^FAIL: utilization' $(FLOORPLAN_BAD)/release_1_0_with_3_0.log && \
+	  grep -q '^FAIL: die' $(FLOORPLAN_BAD)/release_1_0_with_3_0.log || \
+	  { echo "compact-floorplan-check-bad: release 1.0 failed, but not on the die and utilization"; exit 1; }
+	@grep -q '^FAIL: utilization' $(FLOORPLAN_BAD)/release_3_0_with_1_0.log && \
+	  grep -q '^FAIL: channel' $(FLOORPLAN_BAD)/release_3_0_with_1_0.log || \
+	  { echo "compact-floorplan-check-bad: release 3.0 failed, but not on the utilization and channels"; exit 1; }
+	@grep -q "^FAIL: peak cell density .* in front of the banks' pins" $(FLOORPLAN_BAD)/packed.log || \
+	  { echo "compact-floorplan-check-bad: the packed case failed, but not on the bin density"; exit 1; }
+	@echo "compact-floorplan-check-bad: every bad case failed, as it should"
+
+# The arrangement study (block specification, Release 3.0): each arrangement of flow_compact/floorplan.tcl through
+# placement and global route in build/compact_study/<arrangement>, with its figures
+COMPACT_ARRANGEMENTS ?= A B C D
+COMPACT_STUDY_DIR := build/compact_study
+compact_study_libs = $(wildcard $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+	$(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+.PHONY: compact-study
+compact-study:
+	@for arrangement in $(COMPACT_ARRANGEMENTS); do \
+	  $(MAKE) --no-print-directory compact-grt COMPACT_DIR=$(COMPACT_STUDY_DIR)/$$arrangement \
+	    COMPACT_ARRANGEMENT=$$arrangement > $(COMPACT_STUDY_DIR)/$$arrangement.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { echo "compact-study: an arrangement's flow failed, logs in $(COMPACT_STUDY_DIR)"; exit 1; }
+	@for arrangement in $(COMPACT_ARRANGEMENTS); do \
+	  dir=$(COMPACT_STUDY_DIR)/$$arrangement/pnr; \
+	  echo "== arrangement $$arrangement"; \
+	  grep -E 'GRT-0018' $$dir/logs/5_1_grt.log | tail -1; \
+	  awk '/Routing the repaired nets/ { last = 1; next } last && /GRT-9010/ { print; over = 1 } \
+	    END { if (!over) print "global route after repair: no gcell edge over the adjusted capacity" }' \
+	    $$dir/logs/5_1_grt.log; \
+	  grep -E '^(tns|worst slack)' $$dir/logs/5_1_grt.log | tail -3 | sed 's/^/flow after repair: /'; \
+	  for stage in "placement 3_place" "global_route 5_1_grt"; do \
+	    set -- $$stage; \
+	    STUDY_LIBS="$(compact_study_libs)" STUDY_SDC=constraints/$(TOP)_flow.sdc \
+	      STUDY_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl STUDY_ODB=$$dir/results/$$2.odb STUDY_STAGE=$$1 \
+	      $(LAYPNR) -no_init -no_splash -threads 2 -exit scripts/compact_study.tcl 2>&1 \
+	      | grep -v '^\[\|^read \|STA-1122\|generated-by' || exit 1; \
+	  done; \
+	  $(MAKE) --no-print-directory compact-pnr-images COMPACT_DIR=$(COMPACT_STUDY_DIR)/$$arrangement \
+	    | tail -n 5 || exit 1; \
+	done | tee $(COMPACT_STUDY_DIR)/study.txt
+
+# Repair buffers of the compact layout by net class
+.PHONY: compact-buffer-classes
+compact-buffer-classes: $(COMPACT_FINAL_DEF)
+	BUFFERS_ODB=$(COMPACT_DIR)/pnr/results/6_final.odb $(LAYPNR) -no_init -no_splash -exit scripts/buffer_classes.tcl 2>&1 \
+	  | grep -v '^\[INFO\|generated-by' | tee $(COMPACT_DIR)/pnr/reports/buffer_classes.rpt; exit $${PIPESTATUS[0]}
+
+# DRC draws of the compact layout beyond sign-off's own, with its spare clusters named
+.PHONY: compact-drc-seeds
+compact-drc-seeds: compact-final
+	@$(MAKE) --no-print-directory drc-seeds-run DRC_CONFIG=$(COMPACT_SIGNOFF_CONFIG) DRC_NAME=$(TOP)_compact \
+	  DRC_CHANGED_DEFS= DRC_SPARES=$(COMPACT_FINAL_DEF)

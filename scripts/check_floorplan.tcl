@@ -9,6 +9,25 @@ foreach lef $::env(CHECK_LEFS) {
 }
 read_def $def_file
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] bin_density.tcl]
+
+# Read the level's targets
+# A flow folder's config.mk may set FLOORPLAN_DIE, FLOORPLAN_UTILIZATION,
+# FLOORPLAN_BANDS (west and east), FLOORPLAN_CHANNEL and FLOORPLAN_BIN_DENSITY.
+# The defaults are the targets of releases 1.0 to 2.0, whose folders set none.
+set config [read [open $config_file]]
+set limits [read [open $limits_file]]
+proc target {name default} {
+  if {[regexp -line "^\\s*$name\\s*\\??=\\s*(\\S.*)\$" $::config -> value]} {
+    return [string trim $value]
+  }
+  return $default
+}
+lassign [target FLOORPLAN_DIE {276.3 212.3}] want_width want_height
+lassign [target FLOORPLAN_UTILIZATION {50 56}] util_low util_high
+lassign [target FLOORPLAN_BANDS {30.0 30.1}] want_west want_east
+set want_channel [target FLOORPLAN_CHANNEL 40.0]
+set bin_limit [target FLOORPLAN_BIN_DENSITY 50]
 
 set failures 0
 proc check {ok message} {
@@ -32,6 +51,8 @@ set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 set aspect [expr {[um [$die dx]] / [um [$die dy]]}]
 check [expr {$aspect >= 1.2 && $aspect <= 1.4}] [format "die aspect ratio %.2f is about 1.3" $aspect]
+check [expr {abs([um [$die dx]] - $want_width) < 0.0005 && abs([um [$die dy]] - $want_height) < 0.0005}] \
+  [format "die %.3f x %.3f um is the level's %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $want_width $want_height]
 set cell_area 0.0
 set macros {}
 set cells {}
@@ -47,8 +68,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $cell_area / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-check [expr {$utilization >= 50.0 && $utilization <= 56.0}] \
-  [format "utilization %.1f%% with macros, taps and scan flops is near 52%%" $utilization]
+check [expr {$utilization >= $util_low && $utilization <= $util_high}] \
+  [format "utilization %.1f%% with macros, taps and scan flops is within the level's %s to %s%%" \
+    $utilization $util_low $util_high]
 
 # Macro rows, orientation, bands and channels
 set banks {}
@@ -57,7 +79,7 @@ foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    check [expr {[um [$box xMax]] <= $core_lx + 30.0 && $orient in {MY R180}}] \
+    check [expr {[um [$box xMax]] <= $core_lx + $want_west && $orient in {MY R180}}] \
       "seal queue $name lies in the west band and faces east ($orient)"
     continue
   }
@@ -76,12 +98,26 @@ foreach row {1 0} {
   if {[llength $in_row] != 4} {
     continue
   }
-  check [expr {[lindex $in_row 0 1] - $core_lx >= 29.9}] "west band of 30 um"
-  check [expr {$core_ux - [lindex $in_row 3 2] >= 29.9}] "east band of 30 um"
+  set west [expr {[lindex $in_row 0 1] - $core_lx}]
+  set east [expr {$core_ux - [lindex $in_row 3 2]}]
+  check [expr {abs($west - $want_west) <= 0.5}] [format "west band of %.2f um, the level's being %s um" $west $want_west]
+  check [expr {abs($east - $want_east) <= 0.5}] [format "east band of %.2f um, the level's being %s um" $east $want_east]
   foreach first {0 2} {
     set channel [expr {[lindex $in_row [expr {$first + 1}] 1] - [lindex $in_row $first 2]}]
-    check [expr {$channel >= 39.9}] [format "channel of %.1f um between [lindex $in_row $first 0] and its pair" $channel]
+    check [expr {abs($channel - $want_channel) <= 0.5}] \
+      [format "channel of %.1f um between [lindex $in_row $first 0] and its pair, the level's being %s um" \
+        $channel $want_channel]
   }
+}
+
+# Peak cell density in bins along the channels and in front of the banks' pins
+set bins [bin_densities $block 10.0]
+set peaks [bin_peaks $bins]
+foreach kind {channel pins} words {"along the channels" "in front of the banks' pins"} {
+  lassign [dict get $peaks $kind] peak where
+  set count [llength [lmap bin $bins {expr {[lindex $bin 0 0] eq $kind ? 1 : [continue]}}]]
+  check [expr {$count > 0 && $peak <= $bin_limit}] \
+    [format "peak cell density %.1f%% in %d bins of 10 um $words (%s) is within %s%%" $peak $count $where $bin_limit]
 }
 
 # Keep-outs around macros
@@ -162,8 +198,6 @@ for {set i 1} {$i < [llength $order]} {incr i} {
 }
 
 # Routing layers and supply pins
-set config [read [open $config_file]]
-set limits [read [open $limits_file]]
 regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> max_layer
 regexp {top_layer\s*=\s*"(\S+)"} $limits -> top_layer
 check [expr {$max_layer eq $top_layer}] "signal routing ends on $max_layer, the limit being $top_layer"
