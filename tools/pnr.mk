@@ -10,6 +10,8 @@ PNR_LIMITS ?= signoff/ardmore_ecs.limits.toml
 # Spare cells that a flow folder adds after the clock tree
 PNR_SPARE_DEPS := $(wildcard $(PNR_FLOW_DIR)/spare_cells.tcl $(PNR_FLOW_DIR)/plan_spares.py) \
 	$(if $(wildcard $(PNR_FLOW_DIR)/spare_cells.tcl),spares/mix.txt)
+# Hold buffer sizing that a flow folder sources after repair
+PNR_HOLD_SIZE_DEPS := $(wildcard $(PNR_FLOW_DIR)/hold_sizes.tcl)
 PNR_RESULTS := $(PNR_DIR)/results
 PNR_FINAL := $(PNR_DIR)/final
 PNR_NETLIST ?= build/synth/ardmore_ecs.v
@@ -66,11 +68,11 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_FLOW_DIR)/scan_
 
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_FLOW_DIR)/pre_cts.tcl $(PNR_FLOW_DIR)/clock_taps.tcl \
 		$(PNR_FLOW_DIR)/post_cts.tcl $(PNR_FLOW_DIR)/scan_restitch.tcl $(PNR_FLOW_DIR)/report_sram_hold.tcl $(PNR_FLOW_DIR)/report_hold_buffers.tcl \
-		$(PNR_SPARE_DEPS)
+		$(PNR_SPARE_DEPS) $(PNR_HOLD_SIZE_DEPS)
 	$(PNR_FLOW) do-cts
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_FLOW_DIR)/fastroute.tcl $(PNR_FLOW_DIR)/post_grt.tcl $(PNR_FLOW_DIR)/report_route.tcl \
-		$(PNR_FLOW_DIR)/report_hold_buffers.tcl
+		$(PNR_FLOW_DIR)/report_hold_buffers.tcl $(PNR_HOLD_SIZE_DEPS)
 	rm -f $(PNR_DIR)/reports/congestion*.rpt
 	$(PNR_FLOW) do-5_1_grt
 
