@@ -37,7 +37,11 @@ check(tops == [args.top], f"the GDS has the one top cell {args.top} ({', '.join(
 top = layout.cell(args.top)
 box = top.dbbox()
 die = db.DBox(x0 / units, y0 / units, x1 / units, y1 / units)
-check(die.contains(box.p1) and die.contains(box.p2), f"the layout {box} lies within the die {die}")
+# Compare within half a database unit, since the two sides scale integers by different factors
+slack = layout.dbu / 2
+inside = (box.left >= die.left - slack and box.bottom >= die.bottom - slack
+          and box.right <= die.right + slack and box.top <= die.top + slack)
+check(inside, f"the layout {box} lies within the die {die}")
 
 # Cells without layout
 empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
