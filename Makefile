@@ -1110,7 +1110,7 @@ compact-floorplan-check-bad: $(PLACED_DEF)
 
 # The arrangement study (block specification, Release 3.0): each arrangement of flow_compact/floorplan.tcl through
 # placement and global route in build/compact_study/<arrangement>, with its figures
-COMPACT_ARRANGEMENTS ?= A B C D
+COMPACT_ARRANGEMENTS ?= A B C D E
 COMPACT_STUDY_DIR := build/compact_study
 compact_study_libs = $(wildcard $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \

@@ -48,7 +48,9 @@ proc class_of {root} {
     "AXI4-Lite input"                {port s_axil_*}
     "clock or reset port"            {port *}
     "beat broadcast (ingest)"        {u_ingest.*}
-    "engine read-XOR-write, parity"  {g_engine*u_engine.*}
+    "parity buses to the ports"      {g_engine*u_engine.parity_data*}
+    "coefficient powers in engines"  {g_engine*u_engine.e2_coeff_powers*}
+    "other engine logic"             {g_engine*u_engine.*}
     "parity port registers"          {g_engine*u_port_par.*}
     "data port registers"            {u_port_data.*}
     "sequencer"                      {u_sequencer.*}
