@@ -864,7 +864,10 @@ COMPACT_SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
 COMPACT_FINAL_DEF = $(COMPACT_DIR)/pnr/final/6_final.def
 COMPACT_FINAL_NETLIST = $(COMPACT_DIR)/pnr/results/6_final.v
 COMPACT_FINAL_CHAINS = $(COMPACT_DIR)/pnr/results/scan_chains.txt
+# The layout repeats exactly only at one thread count, and release 3.0 was closed at 8
+COMPACT_PNR_THREADS ?= 8
 COMPACT_VARS = RTL_FILES="$(METAL_RTL)" SYNTH_DIR=build/compact/synth SYNTH_SDC=constraints/$(TOP)_func.sdc \
+	PNR_THREADS=$(COMPACT_PNR_THREADS) \
 	SYNTH_VT="LVT RVT" EQ_DIR=$(COMPACT_DIR)/eq PNR_DIR=$(COMPACT_DIR)/pnr PNR_FLOW_DIR=flow_compact \
 	PNR_NETLIST=build/compact/synth/$(TOP).v PNR_SDC=constraints/$(TOP)_flow.sdc \
 	PNR_LIMITS=signoff/$(TOP)_compact.limits.toml PLACED_NETLIST=$(COMPACT_DIR)/pnr/results/3_place.v \
