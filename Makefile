@@ -1078,8 +1078,9 @@ ci-compact-signoff-function: $(METAL_STAMP)
 ci-compact-early: compact-place
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_DIR)/pnr/results/3_place.def --out $(CI_DIR)/compact_early
 
-# The floorplan check takes each level's targets from its flow folder. Seen to fail: release 1.0's placed design
-# with release 3.0's targets, release 3.0's with release 1.0's, and release 3.0's with 400 cells of a channel
+# The floorplan check takes each level's targets from its flow folder. Seen to fail, on copies of the placed
+# designs, so that no other level's flow rebuilds them: release 1.0's placed design
+# with release 3.0's targets, release 3.0's with release 1.0's, and release 3.0's with 600 cells of a channel
 # packed into the 10 um in front of a bank's pins.
 FLOORPLAN_BAD := $(COMPACT_DIR)/checks/floorplan_bad
 .PHONY: compact-floorplan-check-bad
@@ -1087,12 +1088,14 @@ compact-floorplan-check-bad: $(PLACED_DEF)
 	$(MAKE) --no-print-directory compact-place
 	@rm -rf $(FLOORPLAN_BAD)
 	@mkdir -p $(FLOORPLAN_BAD)
-	PACK_LEFS="$(PNR_LEFS)" PACK_DEF=$(COMPACT_DIR)/pnr/results/3_place.def PACK_COUNT=400 \
+	PACK_LEFS="$(PNR_LEFS)" PACK_DEF=$(COMPACT_DIR)/pnr/results/3_place.def PACK_COUNT=600 \
 	  PACK_OUT=$(FLOORPLAN_BAD)/packed.def \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/pack_bins.tcl > $(FLOORPLAN_BAD)/packed_def.log 2>&1 \
 	  || { tail -5 $(FLOORPLAN_BAD)/packed_def.log; exit 1; }
-	@for case in "release_1_0_with_3_0 $(PLACED_DEF) build/pnr/results/scan_chains_place.txt flow_compact" \
-	    "release_3_0_with_1_0 $(COMPACT_DIR)/pnr/results/3_place.def $(COMPACT_DIR)/pnr/results/scan_chains_place.txt flow" \
+	@cp $(PLACED_DEF) $(FLOORPLAN_BAD)/release_1_0.def
+	@cp $(COMPACT_DIR)/pnr/results/3_place.def $(FLOORPLAN_BAD)/release_3_0.def
+	@for case in "release_1_0_with_3_0 $(FLOORPLAN_BAD)/release_1_0.def build/pnr/results/scan_chains_place.txt flow_compact" \
+	    "release_3_0_with_1_0 $(FLOORPLAN_BAD)/release_3_0.def $(COMPACT_DIR)/pnr/results/scan_chains_place.txt flow" \
 	    "packed $(FLOORPLAN_BAD)/packed.def $(COMPACT_DIR)/pnr/results/scan_chains_place.txt flow_compact"; do \
 	  set -- $$case; \
 	  if $(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$$2 FLOORPLAN_CHAINS=$$3 PNR_FLOW_DIR=$$4 \

@@ -18,10 +18,13 @@ if {$bank eq "NULL"} {
   error "no bank with its pins facing west"
 }
 set box [$bank getBBox]
-set x0 [expr {[$box xMin] - [ord::microns_to_dbu 10.0]}]
-set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-# Move channel cells into the 10 um in front of its pins
+set um [ord::microns_to_dbu 1.0]
+
+# Move channel cells into the first 10 um bin in front of its pins
+# The cells stay outside the 2 um halo, so that only the bin density fails.
 # The result overlaps and is not legal, as a bad input need not be.
+set x0 [expr {[$box xMin] - 10 * $um}]
+set y0 [expr {[$box yMin] + $um / 2}]
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,11 +32,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set cbox [$inst getBBox]
-  if {[$cbox xMax] > $x0 - [ord::microns_to_dbu 30.0] && [$cbox xMin] < [$box xMin] &&
+  if {[$cbox xMax] > $x0 - 30 * $um && [$cbox xMin] < [$box xMin] &&
       [$cbox yMin] > [$box yMin] && [$cbox yMax] < [$box yMax]} {
-    set dx [expr {$moved % 10}]
-    set dy [expr {($moved / 10) % 36}]
-    $inst setLocation [expr {$x0 + $dx * [ord::microns_to_dbu 0.9]}] [expr {$y0 + $dy * [ord::microns_to_dbu 0.27]}]
+    set column [expr {$moved % 13}]
+    set row [expr {($moved / 13) % 31}]
+    $inst setLocation [expr {$x0 + $column * $um / 2}] [expr {$y0 + $row * [ord::microns_to_dbu 0.27]}]
     incr moved
     if {$moved >= $::env(PACK_COUNT)} {
       break
