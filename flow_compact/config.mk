@@ -76,14 +76,15 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 
 # Hold is repaired to 5 ps after the tree and on global routes, where the
-# wires are estimates, and to 11 ps on extracted wires after detailed routing.
-# On the first full pass sign-off read the worst hold ends at FF 3.0 to 4.3 ps
-# below the flow's own extraction, and flat timing at the top may read a
-# block's hold up to 6 ps worse, so the routed margin is 6 + 4.3 ps, rounded
-# up (block specification, Release 3.0). Setup is repaired to 10 ps in hand
-# at every stage; the flow reads setup at SS 5 to 18 ps below sign-off.
+# wires are estimates, and to 12 ps on extracted wires after detailed routing.
+# Sign-off read the worst hold ends at FF up to 4.3 ps (first pass, 15 ps
+# margin) and 5.9 ps (second pass, 11 ps) below the flow's own extraction,
+# and flat timing at the top may read a block's hold up to 6 ps worse, so the
+# routed margin is 6 + 5.9 ps, rounded up (block specification, Release 3.0).
+# Setup is repaired to 10 ps in hand at every stage; the flow reads setup at
+# SS 5 to 18 ps below sign-off.
 export HOLD_SLACK_MARGIN = 5
-export HOLD_ROUTED_MARGIN = 11
+export HOLD_ROUTED_MARGIN = 12
 export SETUP_SLACK_MARGIN = 10
 export SETUP_ROUTED_MARGIN = 10
 export FLOW_HOOK_DIR = $(FLOW_DIR)
