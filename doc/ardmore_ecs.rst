@@ -862,3 +862,394 @@ The greedy cover took 28 clusters, and dropping and moving saved 5 of them,
 so the grade holds 2 clusters (66 cells) fewer than release 1.2. No cluster
 can be taken out without leaving a register beyond reach: each is the only
 one within 37 um of at least 8 registers.
+
+Release 3.0, the compact slot
+-----------------------------
+
+Release 3.0 is release 1.3's function at the 1.0 GHz targets, laid out anew
+for a smaller slot of the chip between the receive path and the write buffer.
+The die is 254.172 um wide and 196.2 um tall (49,868.5 um2, 1.30 to 1, against
+release 1.3's 58,658 um2). The pins keep release 1.3's edges and the east pins
+their south-to-north order. Every other target is release 1.0's: ``core_clk``
+at 1.0 GHz at SS with 30 ps and 8 ps of uncertainty and 5% OCV, ``cfg_clk`` at
+500 MHz with 50 ps of pin skew, scan shift at 200 MHz, the same port budgets,
+latencies, IR drop, SLVT share and layers. The LEF is new, so release 3.0 does
+not drop into the slot of releases 1.0 to 2.0 (Ardmore-ECS integration,
+section Release 3.0, the compact slot).
+
+Sources
+~~~~~~~
+
+Release 3.0 has no RTL of its own. It is synthesized from the files that
+``make metal-src`` writes into ``build/metal/src/rtl``, which are release
+1.0's ``rtl/`` with the patches of ``eco/`` and then of ``metal/`` applied:
+release 1.3's RTL by construction. Neither release can change its RTL without
+changing those files, so the two cannot drift apart, and no third copy of the
+RTL is kept. The constraints are release 1.0's
+(``constraints/ardmore_ecs_func.sdc``, ``_shift.sdc`` and ``_flow.sdc``),
+the bench is release 1.3's locked bench in the same copy, and synthesis takes
+LVT and RVT cells as for release 1.0. The synthesized netlist (32,379 cells,
+9,176 registers) therefore equals the one that ``make metal-synth`` writes.
+The layout has its own flow folder ``flow_compact/``, design file
+``design_compact.json`` and sign-off configuration
+``signoff/ardmore_ecs_compact.toml``, which includes the locked limits.
+``make compact-final`` builds it in ``build/compact``.
+
+Arrangement
+~~~~~~~~~~~
+
+The outline of releases 1.0 to 2.0 was set by its bands and channels, not by
+its cells, since the 52% starting utilization left the channels at about 20%
+density. In the slot, the two rows of 84 um banks fill 168 um of the 194.04 um
+core height, which leaves a centre band of 26.04 um. Across the 252.012 um
+core width, the four banks of a row take 133 um, so the west band, the two
+channels, the 1 um gap between the units and the east band share 119.012 um. With 23,046 um2 of macros and 6,411 um2 of cells after placement,
+utilization is 60.3%.
+
+The centre band is the scarcest resource. Between the rows only M2, M4 and M6
+run east, while over the banks M6 alone does. The band offers 723 M2, 542 M4
+and 406 M6 tracks, less the rails and the M6 straps, and about 1,210 with the
+reserves of the layer plan below. It must carry the 256-bit beat broadcast to the four channels,
+the data-out bus of 288 wires and the seal records of 66 wires to the east
+band, and the configuration and sequencer signals to the engines, about 650
+wires at its west end, before any cell of its own is wired, so an arrangement
+should keep the engines' logic out of it.
+
+The east band holds the port registers of the 1,507 east pins (about 550 um2
+with their 1,541 output buffers, 14% of a 26 um band) and the credit counters.
+Area does not bound it, routing does. Its vertical layers offer about 48 tracks
+for each micron of width with the reserves below, and the widest vertical cut
+is crossed by the 288 wires of one parity port that must turn from the rows'
+M6 to pins up to 40 um away, which needs about 6 um of the band. Holding all
+port registers next to their pins in a 30.1 um band overflowed global routing
+by 9,546 tracks in release 1.3 (run ``route-2``), so the registers are not
+held to the band, and their port slack is checked by interface instead.
+
+The seal queue (16.72 by 42 um) sets the west band. Centred on the west edge,
+as before, it leaves a strip of a few microns beside it at the mouth of the
+centre band, where every east-bound bus starts. In the south-west corner it
+leaves the band's full width there, and the ingest pins run along the west
+edge above it. With its 2 um halo on each side the seal queue needs 20.7 um, so
+the west band is 22 um, and the ingest, sequencer, free list, configuration
+and AXI4-Lite slave fill it to 14% (the AXI4-Lite slave at its north end under
+its pins).
+
+Five arrangements were taken through placement and global route with the
+full-size netlist (run ``compact-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - West band, channels, east band
+     - Seal queue
+     - East pins
+     - Read pins of the banks
+   * - A, the plan's first sizing
+     - 26, 33, 26 um
+     - centred on the west edge
+     - each group over its row or the centre band
+     - at the centre band
+   * - B
+     - 22, 33, 30 um
+     - south-west corner
+     - spread evenly
+     - at the centre band
+   * - C
+     - 22, 35, 26 um
+     - south-west corner
+     - spread evenly
+     - at the centre band
+   * - D, chosen
+     - 22, 35, 26 um
+     - south-west corner
+     - spread evenly
+     - at the die's north and south edges
+   * - E
+     - 22, 35, 26 um
+     - south-west corner
+     - spread evenly
+     - toward the unit's own parity port
+
+The even spread gives each east pin 0.12 um (2.5 M4 tracks), where the rows'
+spread of release 1.3 gave the 355 data, credit and seal pins only 1.5 M4
+tracks each over the 26 um of the centre band. B's wider east band drew
+cells out of the channels (33.5% density in the band against about 22%),
+which gave it the longest wire, the worst ingest slack and the one gcell edge
+over the adjusted capacity of the five. A, C and E keep at least two engines'
+read-XOR-write logic, which follows the banks' read data pins, at the centre
+band, whose cells then reach 33% to 37% density and whose gcells run at 51%
+on average. D turns each row so that the read data pins, and with them that
+logic and the parity registers, lie at the die's edges: the band's cells fall
+to 22.6%, its gcells to 45% on average with 13% above 80% (17% in A, C and
+E), the parity ports keep +312 ps after repair against +167 to +215 ps, and
+placement starts with 134 failing endpoints against 395 to 573 in A to C. C
+ends global routing with 19 ps more setup than D and a hold miss of 0.71 ps,
+and D costs 5% more wire than C. D was chosen for the margin that it leaves
+in the centre band, the die's scarcest routing resource, and at the east
+ports, and is the layout of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - West band
+     - 22 um wide
+     - Seal queue in the south-west corner facing east, ingest, sequencer,
+       free list, configuration, AXI4-Lite slave at the north end
+   * - Units
+     - 101.5 um wide, four
+     - Bank a (33.25 um), a 35 um channel, bank b
+   * - Centre band
+     - 26.04 um tall
+     - Beat broadcast to the four channels, data-out bus and seal records to
+       the east band
+   * - East band
+     - 26.012 um wide
+     - Port registers and credit counters
+
+The width is 2 x 1.08 + 22 + 2 x 101.5 + 1 + 26.012 = 254.172 um and the
+height 2 x 1.08 + 2 x 84 + 26.04 = 196.2 um. Bank a is mirrored so that its
+pins face east and bank b's face west, into the channel. The south row is
+mirrored top to bottom from release 1.3's, and the north row as well, so that
+each bank's read data pins lie at the die's edge. The east pins are spread
+evenly from 8 um above the core's south edge to 8 um below its north edge in
+release 1.3's order, because the wires to the outermost pins cross the banks'
+outer corners on M6 alone, where 5 um left a track over in the study's first
+round. Each macro has a 2 um
+halo, and a 6 um strip in front of each bank's pins is held to 40% cell
+density during global placement, as the ends of the east band are to 50% for
+20 um.
+
+Layer plan
+~~~~~~~~~~
+
+The east-bound buses are planned as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Route
+   * - Beat broadcast, ingest to the four channels
+     - 256 data and about 12 control
+     - Centre band on M4 and M6, then into each channel on M3, M5 and M7
+   * - Data-out, ingest pipeline to ``m_data_``
+     - 288
+     - Centre band on M4 and M6
+   * - Seal records, seal queue to ``m_seal_``
+     - 66
+     - From the south-west corner through the west band and the centre band
+   * - Parity of the south row, ``m_par0_`` and ``m_par1_``
+     - 2 x 288
+     - From the channels' south ends east over the south banks on M6, turning
+       into the east band on M5 and M7
+   * - Parity of the north row, ``m_par2_`` and ``m_par3_``
+     - 2 x 288
+     - The same over the north banks
+
+Global routing keeps a quarter of the tracks on M2 to M5 and a tenth on M6
+and M7. The quarter covers what global routing does not see: access to the
+cells' pins on M2 and M3, the banks' M4 pins and the vias down to them from
+M5, and the via landings and line ends of each turn. No cell, macro or block
+pin lies on M6 or M7, and global routing already counts the grid's straps as
+obstructions, so their reserve only covers the via landings of the few turns
+of the long wires. Bank b of an east unit carries both parity buses of its row,
+576 wires over 84 um, against about 1,220 M6 tracks between the straps and
+1,100 with the reserve. A region adjustment over the banks alone would have
+served the same plan, but the router's region adjustment only takes further
+tracks away: with a tenth set over each bank and its halo on top of the
+quarter, M6 lost 40% of its tracks in place of 32%, and every arrangement of
+the study's first round ended with one to 34 gcell edges over.
+
+Clock tree and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for release 1.0: LVT buffers, clock wires estimated on
+M5, and a skew bound of 30 ps, which keeps the port registers well within the
+50 ps that sign-off allows them about the mean arrival. Sign-off reads the
+``core_clk`` registers' mean arrival at 275 ps at SS and 169 ps at FF, with
+30.6 ps of skew, 15.5 ps at the port registers and a clock slew of 29 ps
+(run ``signoff-13``). The smaller die hardly shortened the tree, whose depth
+is set by its 9,185 sinks rather than by distance.
+
+The nine SRAM clock pins are hung on the register tree after it is built, as
+in every release, aimed 60 ps ahead of their feeding registers at FF. On this
+tree the leads came to 24 to 49 ps at FF, and every SRAM input meets hold at
+FF without a buffer, with at least 17 ps in hand on the flow's estimate
+(``4_cts_sram_hold.rpt``). The flow measures the ``cfg_clk`` chain on the
+tree it has built and cut it at 10 buffers, which bring the ``cfg_clk``
+registers to 165 ps at FF and 295 ps at SS in sign-off, against 169 and
+275 ps for ``core_clk``.
+
+The routed hold margin was set from a table of the flow's timing against
+sign-off's on the ten worst endpoints of each mode, corner and check
+(``make compact-correlation``, run ``compact-2``). Flat timing at the top may
+read a block's hold up to 6 ps worse than the block alone, so the block keeps
+6 ps at sign-off, and the flow's margin is 6 ps plus the most by which it
+reads hold at FF above sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Routed hold margin
+     - Flow minus sign-off, FF hold
+     - Hold at sign-off
+     - Hold buffers added after routing
+   * - First
+     - 15 ps (release 2.0's)
+     - +3.0 to +4.3 ps
+     - +11.36 ps
+     - 260
+   * - Second
+     - 11 ps
+     - +2.0 to +5.9 ps
+     - +5.93 ps
+     - 104
+   * - Third, released
+     - 12 ps
+     - +2.6 to +5.7 ps
+     - +7.58 ps
+     - 130
+
+Setup keeps 10 ps in hand at every stage. The flow reads it 4.9 to 17.9 ps
+below sign-off, and sign-off has +98.8 ps, so the margin costs no area.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and repair are given LVT and RVT cells, as for release 1.0, and the
+layout closes at 1.0 GHz with no SLVT cell, so no swap test was needed and the
+``scan_en`` tree has none (``make vt-share``: 0.00%). 2,620 logic cells are
+LVT, the clock tree's buffers among them, and 38,063 are RVT.
+
+Repair and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing-driven global placement buffers nets on its estimate at an early
+iteration and by default keeps those buffers. In the first placement of the
+slot they were 3,500 of the 4,700 repair buffers at global route (the same
+count as release 1.0's 4,694 and release 2.0's 4,243). With none kept, the
+repair after the clock tree buffers only what the final placement needs. The
+routed design has 1,716 repair buffers (``make compact-buffer-classes``),
+counted by the first driver upstream of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net class
+     - Release 1.0
+     - Release 2.0
+     - Release 3.0
+   * - ``scan_en`` tree
+     - 1,298
+     - 583
+     - 514
+   * - Engine logic
+     - 1,594
+     - 1,508
+     - 472
+   * - Sequencer
+     - 739
+     - 637
+     - 263
+   * - Coefficient powers in the engines
+     - 517
+     - 510
+     - 134
+   * - Beat broadcast from the ingest
+     - 186
+     - 160
+     - 116
+   * - Seal queue
+     - 12
+     - 154
+     - 72
+   * - Parity buses to the port registers
+     - 20
+     - 169
+     - 57
+   * - Other
+     - 328
+     - 522
+     - 88
+   * - All
+     - 4,694
+     - 4,243
+     - 1,716
+
+The buses between the units take few of them in every release: the beat
+broadcast, the parity buses and the data-out bus (none) together hold 173
+here. Most repair buffers drive high fanouts inside a unit, such as the
+coefficient powers that each engine's multipliers share, and the ``scan_en``
+tree. The parity buses, which run east over the banks on M6 under the layer
+plan, need 57 repeaters against release 2.0's 169 on the larger die.
+
+Hold repair takes the smallest buffer that mends hold: after each repair, the
+flow tries each larger hold buffer at ``BUFx2`` and keeps the smaller cell
+where hold and setup through it keep their margins (``flow_compact/
+hold_sizes.tcl``). After the clock tree 231 of 331 ``BUFx4`` were taken down,
+and on global routes 123 of 129. The routed design's 1,186 hold buffers are
+905 ``BUFx2`` (RVT), 2 ``BUFx2`` (LVT), 154 ``HB2xp67``, 120 ``HB1xp67`` and 5
+``BUFx4``, against release 2.0's 322 ``BUFx4``. The delay cells come from the
+repair on extracted routes, which may use them.
+
+By the kind of path they serve, against release 1.0's 1,119
+(``make compact-hold-classes``, on the flow's extraction at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 3.0
+   * - Scan shift
+     - 72
+     - 94
+   * - Between ``core_clk`` and ``cfg_clk``
+     - 86
+     - 142
+   * - SRAM inputs
+     - 0
+     - 0
+   * - Inputs ``s_axis_``
+     - 676
+     - 769
+   * - Inputs ``s_axil_``
+     - 100
+     - 37
+   * - Other inputs
+     - 24
+     - 26
+   * - Other paths inside ``core_clk``
+     - 161
+     - 118
+
+Three classes grow. The ingest inputs have a minimum input delay of 0, so each
+bit's hold delay comes from its wire and its buffers. With the seal queue in
+the corner the ingest pins span 150 um above it, and the ingest registers lie
+18.8 um from their pins on average against 33.2 um in release 1.0, so the
+wires give less delay and the 256 data ends take 3.0 buffers each on average
+against 2.6. Between the clocks, the AXI4-Lite slave's write-data
+registers lie 63 um on average from the configuration tables' and free-list
+entries' registers that they feed, against 122 um in release 1.0, and the
+buffers serve 67 distinct ends against 43. The scan links take 94 buffers on
+86 links, 85 of them among the 878 that cross between clock leaves, against
+70 of 801 in release 1.0 at the same routed margin of 12 ps; the scan links
+were not traced further.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 3.0 carries spare clusters from its first full pass, with release
+1.2's mix, tie-off and 40 um reach, planned and placed by the flow after the
+clock tree and its repair as in release 2.0. The plan covered every register
+within 37 um with 18 clusters (594 spare and tie cells), against release 2.0's
+23 on the larger die. The reach on the final layout is 37.77 um at worst
+(``make compact-spares-reach``), the closest two centres are 50 um apart
+(``C1`` and ``C3``), and each cluster is the nearest full cluster of at least
+36 registers.

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began
 (R1 to R12), and again once the first layout had signed off (R13 to R16). The
 changes for R13 to R15 were reviewed in turn (R17 to R20), and testing them
 found R21. R22 came from comparing the two simulators, and R23 and R24 from
-the collision and write-ordering tests. Each finding below came with a failing
+the collision and write-ordering tests. The review of the 1.2 GHz grade gave
+R25 to R27, and that of the compact outline of release 3.0 gave R28 to R33.
+Each finding below came with a failing
 case, and the plan carries its fix. The last column names the test or run that
 covers the finding and says whether it has run. Bench runs are named by their
 plusargs (``test=NAME``). Every bench run named below passes on commit
@@ -261,3 +263,89 @@ runs of ``make bench-n2``.
        the other valid.
      - ``test=axi_order``: W behind AW and AW behind W by 1 to 4 cycles, and
        masters that hold one valid for 24 cycles.
+   * - R25
+     - At 45% and 40% of the 1.2 GHz period, the grade's constraints would
+       declare 375 ps and 333 ps outside the block where the unchanged receive
+       path and write buffer take 450 ps and 400 ps, so the block could sign
+       off while the chip misses both edges by about 70 ps; AXI4-Lite at 50% of
+       1.666 ns would miss its 1.0 ns by 167 ps.
+     - Serious
+     - The grade's limits keep the budgets outside the block in ps, as at
+       1.0 GHz: 383, 433 and 666 ps are left inside.
+     - Sign-off's constraint check of release 2.0 holds every port's declared
+       delay to those figures (run ``signoff-12``, passed).
+   * - R26
+     - A register added on the reset synchronizers' or the read mux's paths
+       to meet 1.2 GHz would move the ready edges after each reset, the bank
+       enables held clear after a core reset, or ``resp_data`` changing only
+       in the cycle after ``perform``, which the bench checks at exact cycles.
+     - Serious
+     - Those paths close by restructuring, threshold voltage and sizing alone.
+     - ``make grade-bench``: the unchanged bench on the grade's RTL at 4 and 2
+       engines (run ``release-2.0``, passed).
+   * - R27
+     - Paths between the clocks were taken to lose the ``cfg_clk`` period's
+       difference (333 ps) at 1.2 GHz, but they launch on ``core_clk`` and are
+       timed over one core period, so they lose 167 ps.
+     - Minor
+     - The work list takes each endpoint's threshold from its clocks and
+       budget.
+     - The trial netlist's list of failing endpoints by class (run
+       ``grade-1``).
+   * - R28
+     - The 52% utilization rule cannot hold in the compact slot: 23,046 um2 of
+       macros and about 6,650 um2 of cells in a core of at most 49,033 um2
+       give at least 60.6%, and the floorplan check accepted 50 to 56%, 30 um
+       side bands and 40 um channels.
+     - Serious
+     - 52% set the outline of releases 1.0 to 2.0; release 3.0's outline is
+       the slot's. The floorplan check takes its utilization window, band and
+       channel widths and die from each level's flow folder.
+     - The floorplan check on both levels' placed designs (CI), and
+       ``make compact-floorplan-check-bad``: release 1.0's placement fails
+       with release 3.0's targets and release 3.0's with release 1.0's.
+   * - R29
+     - An area ceiling of 50,000 um2 at 1.25 to 1.35 allows widths from 250
+       to 260 um, but only one width fits the chip's slot, and the west
+       budget assumes that the receive path abuts.
+     - Serious
+     - The slot is given as 254.172 by 196.2 um, and the locked goal on
+       ``die_area_um2`` is the window 49,865 to 49,872.
+     - Sign-off's goals check, and the floorplan check holding the die's
+       width and height.
+   * - R30
+     - East port registers next to their pins do not fit a 26 um band: in
+       release 1.3 a third of them lay outside the 30.1 um band, and holding
+       all of them inside it overflowed global routing by 9,546 tracks (run
+       ``route-2``).
+     - Serious
+     - The plan drops "next to their pins", derives the east band from a
+       track count of pins, registers and the turning parity buses, and holds
+       port slack by interface.
+     - Global route of the chosen arrangement with no overflow, and
+       ``make compact-port-compare``: port timing by interface against
+       release 1.3's.
+   * - R31
+     - A mirrored copy keeps its north pins on the chip's tracks only because
+       the width is 0.012 um above a multiple of the 0.048 um pitch; a slot
+       of 254.16 um would not.
+     - Minor
+     - The slot's width is 254.172 um.
+     - The orientation check on release 3.0's views.
+   * - R32
+     - An average channel density cannot fail: the same cells in 33 um
+       channels average about 20%, while placement packed 48 to 62% within
+       8 um of bank b's pins (run ``place-0``).
+     - Minor
+     - Cell density is held in bins of 10 um along each channel and in front
+       of each bank's pins.
+     - The floorplan check's peak bin density, and
+       ``make compact-floorplan-check-bad``, whose placement with 400 cells
+       packed in front of a bank's pins fails it.
+   * - R33
+     - Review numbers collide: the plan's review of the compact outline and
+       of the 1.2 GHz grade numbered findings that this table already used.
+     - Minor
+     - This table numbers them after its last row: the grade's as R25 to
+       R27, the compact outline's as R28 to R33.
+     - This table.

@@ -472,6 +472,239 @@ names and places, which ``build/1g2/pnr/results/spare_clusters.txt`` lists.
 Every register lies within 40 um of a cluster with the whole mix (worst
 38.08 um, ``make grade-spares-reach``).
 
+Release 3.0, the compact slot
+-----------------------------
+
+Release 3.0 is release 1.3's function at 1.0 GHz in a smaller slot: the block
+is 254.172 um wide and 196.2 um tall (block specification, section Release
+3.0, the compact slot). ``make compact-final`` builds it in
+``build/compact/pnr/``, and ``make compact-views`` writes its views into
+``build/compact/views/`` under the same file names as every release's and
+checks them as above. Its sign-off configuration is
+``signoff/ardmore_ecs_compact.toml``.
+
+Release 3.0 is not a drop-in for the slot of releases 1.0 to 2.0. Its LEF,
+GDS, outline, pin positions and supply straps are new, and the chip's
+floorplan, its routing to the block's pins and its M8 straps must be laid out
+for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - For the chip
+     - Release 1.3
+     - Release 3.0
+   * - Outline
+     - 276.3 by 212.3 um (58,658 um2)
+     - 254.172 by 196.2 um (49,868.5 um2)
+   * - ``core_clk``, ``cfg_clk``, pin skew, port budgets
+     - 1.0 ns, 2.0 ns, 50 ps, 450 ps west, 400 ps east, 1.0 ns AXI4-Lite
+     - The same
+   * - Signal pins, layers and edges
+     - 1,910 on M4 (west, east) and M5 (north)
+     - The same pins, layers and edges, at new positions
+   * - Supply pins
+     - 26 M7 straps for each rail
+     - 24 M7 straps for each rail, ``VSS`` from x 2.808 um and ``VDD`` from
+       x 3.608 um, 10.8 um apart, from y 1.071 to 194.949 um
+   * - Threshold voltages under the block
+     - LVT and RVT
+     - LVT and RVT
+   * - Power to budget at TT
+     - 55.4 mW
+     - 56.4 mW
+   * - The block's own IR drop, ``VDD`` and ``VSS``
+     - 0.73%, 0.69%
+     - 0.76%, 0.72%
+   * - Spare clusters
+     - 25 of release 1.2, 672 spares left
+     - 18 of its own (594 spare and tie cells)
+
+The pins keep their edges, layers and the order of their groups, and every
+pin still lies on the kit's tracks at y (M4) or x (M5) = 0.012 um plus a
+multiple of 0.048 um. Their positions, in um from the south-west corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - From
+     - To
+   * - West
+     - M4
+     - ``s_axis_``, north of the seal-queue macro
+     - 260
+     - y 45.4
+     - y 194.7
+   * - East
+     - M4
+     - ``m_par0_``
+     - 288
+     - y 9.1
+     - y 43.0
+   * - East
+     - M4
+     - ``m_par1_``
+     - 288
+     - y 43.1
+     - y 77.0
+   * - East
+     - M4
+     - ``m_data_``
+     - 288
+     - y 77.1
+     - y 111.0
+   * - East
+     - M4
+     - ``m_credit_enable``
+     - 1
+     - y 111.1
+     - y 111.1
+   * - East
+     - M4
+     - ``m_seal_``
+     - 66
+     - y 111.2
+     - y 118.9
+   * - East
+     - M4
+     - ``m_par2_``
+     - 288
+     - y 119.0
+     - y 152.9
+   * - East
+     - M4
+     - ``m_par3_``
+     - 288
+     - y 153.0
+     - y 186.9
+   * - North
+     - M5
+     - ``s_axil_``
+     - 106
+     - x 1.2
+     - x 23.0
+   * - North
+     - M5
+     - ``scan_in``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``core_clk``,
+       ``core_rst_n``, ``scan_out``, in that order
+     - 37
+     - x 56.8
+     - x 90.9
+
+The east pins are spread evenly over the edge, from 8 um above the south
+corner to 8 um below the north one, so the data and seal records no longer
+sit only beside the centre band. The ingest pins moved north of the seal
+queue, which now lies in the block's south-west corner. ``make
+compact-release-compare`` holds release 3.0's abstract against release 1.3's
+and fails if a pin is added, removed, moved to another layer or edge, or if
+the east groups leave their order, and ``make compact-release-compare-bad``
+shows it failing on an ingest pin moved to the east edge. It lists the moves
+by group: the east groups moved by -19.2 to +3.0 um, the ingest pins by -16.2
+to +44.0 um, the north pins by up to -12.9 um.
+
+The width is again 0.012 um above a multiple of the 0.048 um M5 pitch, so the
+section Placing the block holds as it stands: an ``FN`` copy goes at x =
+0.012 um plus a multiple of 0.048 um. ``make orientation-check`` on release
+3.0's LEF placed the ``FN`` copy at x = 350.028 um and found all 1,908 signal
+pins of both copies on their tracks and edges.
+
+The Liberty models are new in every arc, because the netlist is laid out
+anew. ``make compact-port-compare`` lists the flat timing of each interface in
+releases 1.3 and 3.0. At SS the largest moves are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.3 at SS
+     - Release 3.0 at SS
+   * - ``s_axil_`` readies, ``bvalid``, ``rvalid`` clock-to-output
+     - 411 to 458 ps
+     - 510 to 576 ps
+   * - ``s_axil_rdata`` clock-to-output
+     - 399 to 470 ps
+     - 456 to 612 ps
+   * - ``s_axil_arvalid``, ``s_axil_awvalid`` setup
+     - -9 to +11 ps
+     - +120 to +154 ps
+   * - ``m_parN_data`` clock-to-output
+     - 388 to 600 ps
+     - 389 to 522 ps
+   * - ``m_data_valid``, ``m_seal_valid``, ``m_credit_enable`` clock-to-output
+     - 464 to 536 ps
+     - 418 to 492 ps
+
+The AXI4-Lite outputs leave up to 145 ps later than in release 1.3. They still
+keep the block's side of the 2 ns ``cfg_clk`` period with 1.0 ns outside it:
+the latest, ``s_axil_rdata`` at 612 ps at SS, leaves 388 ps, and sign-off met
+every port budget at both corners. Their cause was not traced further. The
+latest east output, on ``m_parN_data``, leaves 79 ps earlier. No arc was held
+to release 1.3's value.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes release 3.0's power at TT with the bench's workload:
+82.08 mW, of which 19.19 mW are the standard cells, 25.69 mW the macros'
+Liberty power and 37.2 mW the specification's figures for the macros (8 times
+4.5 mW and 1.2 mW), so the macros are counted twice as in every release and
+the IR drop is conservative. ``make compact-power`` computes every instance's
+power at SS, TT and FF with sign-off's activity and parasitics of each corner,
+and its TT figures equal sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Block to budget
+   * - SS, 0.63 V, 100 C
+     - 15.4 mW
+     - 37.2 mW
+     - 52.6 mW
+   * - TT, 0.7 V, 25 C
+     - 19.2 mW
+     - 37.2 mW
+     - 56.4 mW
+   * - FF, 0.77 V, 0 C
+     - 24.6 mW
+     - 37.2 mW
+     - 61.8 mW
+
+Leakage at SS is 64.3 uW in the 2,619 LVT cells and 69.3 uW in the 37,934 RVT
+cells, and 6.1 and 5.2 uW at TT. No SLVT cell is used.
+
+The block's own static drop, computed by sign-off at 82.08 mW with every M7
+strap held at the supply, is 0.76% on ``VDD`` (5.32 mV) and 0.72% on ``VSS``
+(5.04 mV), both at the seal-queue macro in the south-west corner. Your grid,
+bumps and V7 vias may therefore take 1.24% (8.7 mV) on ``VDD`` and 1.28%
+(9.0 mV) on ``VSS`` at TT, 0.7 V, within the 2% limit. Run your M8 straps
+across the block's 24 M7 straps of each rail with vias at every crossing.
+
+Hold margin of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold check inside release 3.0 meets with at least 7.58 ps at FF (run
+``signoff-13``). The layout repairs hold to 12 ps on its own extraction, which
+reads hold at FF 2.6 to 5.7 ps above sign-off's on the worst ends, so flat
+timing at the top may read about 6 ps worse and still meet. The conditions of
+the section Hold margin for flat timing apply.
+
+Spares of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The 18 clusters are named by their region as in release 1.2 (``C1`` to
+``C4``, ``E1`` to ``E4``, ``U0A`` to ``U3B``, ``W1`` to ``W3``) and hold
+the same mix, so the section Fixes in metal applies with their own names and
+places, which ``build/compact/pnr/results/spare_clusters.txt`` lists.
+Every register lies within 40 um of a cluster with the whole mix (worst
+37.77 um, ``make compact-spares-reach``).
+
 Fixes in metal
 --------------
 

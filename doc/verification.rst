@@ -290,6 +290,24 @@ equal and the draw follows the RTL's text. The reasons why no port sees them
 (section Surviving mutants) hold unchanged, since they depend on cycles and
 not on the period.
 
+Release 3.0
+-----------
+
+Release 3.0, the compact slot, has release 1.3's function and builds from
+release 1.3's own patched RTL in ``build/metal/src/rtl``, so its bench is
+release 1.3's locked bench in the same copy. ``make compact-bench`` runs it
+against that RTL at 1.0 ns: the 16 runs at four engines and the 7 at two
+engines pass in Verilator. ``design_compact.json`` names the same twelve runs
+for sign-off as release 1.3's.
+
+Sign-off's bench, coverage and mutant checks pass on release 3.0 (run
+``signoff-13``): 98.4% of lines and 98.4% of branches, and mutants 29 of 30
+and 19 of 20. The survivors are mutants 23 and 105, as in every release,
+since the RTL and the draw are release 1.3's, and the reasons why no port sees them (section Surviving mutants) hold
+unchanged. The four-state reset run passes on the RTL, the synthesized netlist
+and the final netlist, and scan shift passes through all 16 chains of the
+final netlist (``make compact-own-checks``).
+
 Resets from other start states
 ------------------------------
 
@@ -587,10 +605,12 @@ that the command does not judge:
 
    * - Target
      - Check
-   * - Utilization near 52%, aspect ratio about 1.3, bands, channels, keep-outs,
-       pin sides and the east pin order, macro orientation, chains, routing
-       layers
-     - ``make floorplan-check``
+   * - Die, utilization window, aspect ratio, bands and channels of each level,
+       peak cell density in 10 um bins along the channels and in front of the
+       banks' pins, keep-outs, pin sides and the east pin order, macro
+       orientation, chains, routing layers
+     - ``make floorplan-check``, and ``make compact-floorplan-check-bad`` on
+       three bad inputs
    * - SLVT at most 32% of cells
      - ``make vt-share``
    * - Every scan chain shifts

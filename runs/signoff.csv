@@ -34,19 +34,19 @@ ardmore_ecs_1g2,wire_length_um,652289
 ardmore_ecs_compact,bench_data_latency_cycles,3
 ardmore_ecs_compact,bench_ingest_beats_per_cycle,0.9878
 ardmore_ecs_compact,bench_parity_latency_cycles,5
-ardmore_ecs_compact,cell_area_um2,6661.18
+ardmore_ecs_compact,cell_area_um2,6662.64
 ardmore_ecs_compact,core_area_um2,48845.7
 ardmore_ecs_compact,die_area_um2,49868.5
 ardmore_ecs_compact,excepted_endpoints,8
 ardmore_ecs_compact,exceptions,5
-ardmore_ecs_compact,hold_slack_ns,0.005933
+ardmore_ecs_compact,hold_slack_ns,0.007582
 ardmore_ecs_compact,max_delays_ns,1
 ardmore_ecs_compact,period_ns,1
-ardmore_ecs_compact,power_mw,82.0822
-ardmore_ecs_compact,setup_slack_ns,0.098784
+ardmore_ecs_compact,power_mw,82.0782
+ardmore_ecs_compact,setup_slack_ns,0.098782
 ardmore_ecs_compact,synth_cells,32370
 ardmore_ecs_compact,timed_endpoints,53924
-ardmore_ecs_compact,wire_length_um,647566
+ardmore_ecs_compact,wire_length_um,647581
 ardmore_ecs_eco,bench_data_latency_cycles,3
 ardmore_ecs_eco,bench_ingest_beats_per_cycle,0.9878
 ardmore_ecs_eco,bench_parity_latency_cycles,5
