@@ -3,6 +3,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
+# The layout tool's own shell, for scripts that read the flow's databases
+PNR_SHELL = $(LAYPNR) -no_init -no_splash
 
 PNR_DIR := build/pnr
 PNR_FLOW_DIR ?= flow
