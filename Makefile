@@ -1141,7 +1141,7 @@ compact-study:
 	    set -- $$stage; \
 	    STUDY_LIBS="$(compact_study_libs)" STUDY_SDC=constraints/$(TOP)_flow.sdc \
 	      STUDY_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl STUDY_ODB=$$dir/results/$$2.odb STUDY_STAGE=$$1 \
-	      $(LAYPNR) -no_init -no_splash -threads 2 -exit scripts/compact_study.tcl 2>&1 \
+	      $(PNR_SHELL) -threads 2 -exit scripts/compact_study.tcl 2>&1 \
 	      | grep -v '^\[\|^read \|STA-1122\|generated-by' || exit 1; \
 	  done; \
 	  $(MAKE) --no-print-directory compact-pnr-images COMPACT_DIR=$(COMPACT_STUDY_DIR)/$$arrangement \
@@ -1151,7 +1151,7 @@ compact-study:
 # Repair buffers of the compact layout by net class
 .PHONY: compact-buffer-classes
 compact-buffer-classes: $(COMPACT_FINAL_DEF)
-	BUFFERS_ODB=$(COMPACT_DIR)/pnr/results/6_final.odb $(LAYPNR) -no_init -no_splash -exit scripts/buffer_classes.tcl 2>&1 \
+	BUFFERS_ODB=$(COMPACT_DIR)/pnr/results/6_final.odb $(PNR_SHELL) -exit scripts/buffer_classes.tcl 2>&1 \
 	  | grep -v '^\[INFO\|generated-by' | tee $(COMPACT_DIR)/pnr/reports/buffer_classes.rpt; exit $${PIPESTATUS[0]}
 
 # DRC draws of the compact layout beyond sign-off's own, with its spare clusters named
