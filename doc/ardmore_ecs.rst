@@ -1062,8 +1062,8 @@ of the long wires. Bank b of an east unit carries both parity buses of its row,
 1,100 with the reserve. A region adjustment over the banks alone would have
 served the same plan, but the router's region adjustment only takes further
 tracks away: with a tenth set over each bank and its halo on top of the
-quarter, M6 lost 40% of its tracks in place of 32%, and every arrangement of
-the study's first round ended with one to 34 gcell edges over.
+quarter, M6 lost 40% of its tracks in place of 32%, and every arrangement and
+trial of the study's first round ended with 1 to 812 gcell edges over.
 
 Clock tree and margins
 ~~~~~~~~~~~~~~~~~~~~~~
