@@ -11,12 +11,11 @@ from their own sources through synthesis, floorplan, scan, clock trees with
 the spare clusters, routing and GDS, and wrote and checked the views of each.
 It then signed off releases 1.0, 1.1 and 2.0 together, then releases 1.2, 1.3
 and 3.0, on 5 threads each, and ran the own checks of all six layouts.
-At 15:21, 181 minutes in, releases 1.0, 1.1, 2.0 and 3.0 had given SIGNOFF
-PASS, release 3.0 with ``--release`` and nothing open, with the lock check
-passing and the record check comparing 18 figures with ``runs/signoff.csv``
-in each. Releases 1.2 and 1.3 were still being signed off, and the own checks
-of the six layouts had not started, when this record was written to land
-within the session; their verdicts are not recorded here, and a later release run must give them.
+All six gave SIGNOFF PASS, with the lock check passing and the record check
+comparing 18 figures with ``runs/signoff.csv`` in each, release 3.0 with
+``--release`` and nothing open, and every own check passed on all six layouts.
+The whole run took 202 minutes, from 12:20 to 15:42, beside DRC runs on
+further seeds and CI in the working tree.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +25,22 @@ within the session; their verdicts are not recorded here, and a later release ru
      - Verdict
    * - 1.0
      - ``signoff/ardmore_ecs.toml``
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed, own checks PASS
    * - 1.1
      - ``signoff/ardmore_ecs_eco.toml``
-     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed, own checks PASS
    * - 1.2
      - ``signoff/ardmore_ecs_spares.toml``
-     - not finished when recorded
+     - SIGNOFF PASS, 30 passed, own checks PASS
    * - 1.3
      - ``signoff/ardmore_ecs_metal.toml``
-     - not finished when recorded
+     - SIGNOFF PASS, 30 passed, own checks PASS
    * - 2.0
      - ``signoff/ardmore_ecs_1g2.toml``
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed, own checks PASS
    * - 3.0
      - ``signoff/ardmore_ecs_compact.toml``, ``--release``
-     - SIGNOFF PASS, 29 passed, nothing open
+     - SIGNOFF PASS, 29 passed, nothing open, own checks PASS
 
 The clone's ``runs/signoff.csv`` held release 3.0's figures from its second
 pass (setup +98.8 ps, hold +5.93 ps), and the release run's ``record`` check
@@ -85,8 +84,7 @@ Checksums
 Release 3.0's final DEF, synthesized and final netlists, and its LEF,
 Liberty, netlist, chain and SDC views are byte-identical to those that the
 working tree built for run ``signoff-13``. The GDS and the SPEF carry the date
-they were written. The own checks of release 3.0 passed on that working-tree
-layout (run ``compact-2``).
+they were written.
 
 DRC beyond sign-off's draw
 --------------------------
