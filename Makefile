@@ -76,15 +76,18 @@ ci-metal-signoff-function: $(METAL_STAMP)
 PLACED_DEF := build/pnr/results/3_place.def
 PLACED_VERILOG := build/pnr/results/3_place.v
 CHECK_VT := LVT RVT SLVT
-ci-place: place
+.PHONY: place-check
+place-check: place
 	@for mode in func shift; do \
 	  NETLIST=$(PLACED_VERILOG) TOP=$(TOP) VT="$(CHECK_VT)" SDC=$(CURDIR)/constraints/$(TOP)_$$mode.sdc \
-	    sta -no_init -exit constraints/check_constraints.tcl > build/pnr/check_$$mode.log 2>&1; \
-	  status=$$?; grep -E "^check_constraints|^Warning|^Error" build/pnr/check_$$mode.log; \
+	    sta -no_init -exit constraints/check_constraints.tcl > $(PNR_DIR)/check_$$mode.log 2>&1; \
+	  status=$$?; grep -E "^check_constraints|^Warning|^Error" $(PNR_DIR)/check_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 	CHECK_LEFS="$(PNR_LEFS)" CHECK_DEF=$(PLACED_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
+ci-place: place-check
 
 ci-equiv: place
 	$(MAKE) --no-print-directory equiv-placed
@@ -873,7 +876,7 @@ COMPACT_VARS = RTL_FILES="$(METAL_RTL)" SYNTH_DIR=build/compact/synth SYNTH_SDC=
 	PNR_LIMITS=signoff/$(TOP)_compact.limits.toml PLACED_NETLIST=$(COMPACT_DIR)/pnr/results/3_place.v \
 	PLACED_DEF=$(COMPACT_DIR)/pnr/results/3_place.def PLACED_VERILOG=$(COMPACT_DIR)/pnr/results/3_place.v \
 	CHECK_VT="LVT RVT" ECO_SYNTHESIS=1 METAL_SYNTHESIS=1
-COMPACT_STEPS := synth sdc-check equiv-synth floorplan place cts grt route final equiv-placed pnr-images \
+COMPACT_STEPS := synth sdc-check equiv-synth floorplan place place-check cts grt route final equiv-placed pnr-images \
 	pnr-routed-image vt-share floorplan-check
 .PHONY: $(addprefix compact-,$(COMPACT_STEPS))
 
@@ -1077,6 +1080,17 @@ ci-compact-signoff-function: $(METAL_STAMP)
 # Release 3.0's constraints and taps on its placed design
 ci-compact-early: compact-place
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --early $(COMPACT_DIR)/pnr/results/3_place.def --out $(CI_DIR)/compact_early
+
+# Release 3.0's scan shift through the chains of its placed netlist, and the reset check on its RTL and
+# synthesized netlist
+.PHONY: compact-scan-shift compact-reset-x
+compact-scan-shift: compact-place
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(COMPACT_DIR)/pnr/results/3_place.v \
+	  SCAN_CHAINS=$(COMPACT_DIR)/pnr/results/scan_chains_place.txt CHECK_DIR=$(COMPACT_CHECK_DIR)
+
+compact-reset-x: compact-synth
+	$(MAKE) --no-print-directory reset-x RESET_RTL="$(METAL_RTL)" RESET_SYNTH_NETLIST=$(COMPACT_DIR)/synth/$(TOP).v \
+	  CHECK_DIR=$(COMPACT_CHECK_DIR)
 
 # The floorplan check takes each level's targets from its flow folder. Seen to fail, on copies of the placed
 # designs, so that no other level's flow rebuilds them: release 1.0's placed design

@@ -574,7 +574,9 @@ The following are not tested by any run:
 Own checks on netlists
 ----------------------
 
-Two short checks of the project's own run in CI after placement:
+Two short checks of the project's own run in CI after placement, on release
+1.0 and on release 3.0 (``make compact-scan-shift`` and
+``make compact-reset-x``):
 
 - ``make scan-shift`` shifts a pattern of 0011 and a walking one through all
   16 chains of the placed netlist at once, with ``scan_en`` at 1 and both

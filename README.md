@@ -78,19 +78,25 @@ every generated file.
 | --- | --- |
 | `make model-test`, `make bench`, `make bench-n2`, `make sim`, `make lint` | Reference model tests, the testbench at 4 and 2 engines in Verilator and the four-state simulator, lint |
 | `make synth`, `make floorplan place cts grt route final`, `make views` | Release 1.0: netlist, layout stages in `build/pnr/`, hand-off views in `build/views/` |
-| `make floorplan-check`, `make vt-share`, `make scan-shift`, `make reset-x`, `make orientation-check` | The project's own checks on release 1.0's layout |
+| `make place-check`, `make floorplan-check`, `make vt-share`, `make scan-shift`, `make reset-x`, `make orientation-check` | The project's own checks on release 1.0's layout |
 | `make eco`, `make spares`, `make metal` and their `-views`, `-own-checks` | Releases 1.1 to 1.3 on the routed database of the release before, in `build/eco`, `build/spares`, `build/metal` |
 | `make grade-final`, `make grade-views`, `make grade-own-checks` | Release 2.0 in `build/1g2` |
 | `make compact-final`, `make compact-views`, `make compact-own-checks` | Release 3.0 in `build/compact` |
+| `make compact-place-check`, `make compact-floorplan-check`, `make compact-vt-share`, `make compact-scan-shift`, `make compact-reset-x` | The project's own checks on release 3.0's placed design, as CI runs them, and the reset check on its RTL and synthesized netlist |
 | `make compact-study`, `make compact-correlation`, `make compact-power`, `make compact-hold-classes`, `make compact-buffer-classes`, `make compact-drc-seeds` | Release 3.0's arrangement study, flow against sign-off, power by corner, hold and repair buffers by class, DRC on further windows |
 | `make signoff` | Everything from a clean checkout to GDS and the views of the six releases, `signoff run` for each, and the own checks (`SIGNOFF_ARGS`, `ECO_SIGNOFF_ARGS`, `SPARES_SIGNOFF_ARGS`, `METAL_SIGNOFF_ARGS`, `GRADE_SIGNOFF_ARGS` and `COMPACT_SIGNOFF_ARGS` pass `--record` or `--release` to each release's run) |
 | `make ci` | The CI steps |
 
 The test command that CI runs is `bash .ci/run`. It runs the model tests,
-`signoff run --only lock,design` on releases 1.1 to 2.0, `--only
-lock,design,bench,coverage,mutants` on releases 1.0 and 3.0, both releases'
-flows through global placement with equivalence, `signoff run --early` and the
-floorplan, SLVT, scan-shift and reset checks, and the floorplan check's bad
-cases. Release 1.1's and 1.3's bench, coverage and mutants and release 2.0's
-function sign-off and flow run in `make signoff` only, to keep CI within 20
-minutes. CI ends with a line `N passed, N failed`; on `cec2093` it passed 23 steps in 19.5 minutes, with a release run sharing the machine.
+`signoff run --only lock,design` on releases 1.1 to 2.0 and `--only
+lock,design,bench,coverage,mutants` on releases 1.0 and 3.0. For release 1.0
+and for release 3.0 it runs the flow through global placement and then, on
+that release's placed design, the constraint check of both modes, the check of
+macros, placement legality and supply connections, equivalence of the placed
+netlist, `signoff run --early`, and the floorplan, SLVT share and scan-shift
+checks. The four-state reset check runs on each of the two releases' RTL and
+synthesized netlist, release 3.0's RTL being the delivered release 1.3 RTL.
+The floorplan check's bad cases close the run. Release 1.1's and 1.3's bench,
+coverage and mutants, and release 2.0's function sign-off and flow, run in
+`make signoff` only, to keep CI within 20 minutes. CI ends with a line
+`N passed, N failed`.
