@@ -76,14 +76,17 @@ records, which covers 256 x 64 beats of sealing at k = 1 before the write
 buffer must return a seal credit.
 
 The write buffer grants 16 credits a port. A credit is spent when the
-sequencer issues a beat at E1 and is counted again one cycle after its return
-pulse, because each credit input is registered before its counter. At one beat
-a cycle, 16 credits therefore sustain a loop of 16 cycles from issue to count.
-A data beat launches two cycles after its issue and a parity beat four, so the
-write buffer has about 14 cycles on ``m_data_`` and about 11 on a parity port
-from the launch of a beat to the return of its credit. The workload run holds
-one beat a cycle with parity credits returned within 11 cycles, and 0.987 with
-returns of up to 12.
+sequencer issues a beat at E1. Each credit input is registered before its
+counter, so a credit pulse that the block samples at edge X is counted at
+X + 1 and can be spent by a beat issued at X + 2. At one beat a cycle, 16
+credits therefore sustain a loop of 16 cycles from issue to issue. A data beat
+launches two edges after its issue and a parity beat four. This leaves the
+write buffer 12 edges on ``m_data_`` and 10 on a parity port, from the edge
+that launches a beat to the edge at which the block samples its credit. The
+workload run's write buffer returns credits in the order of their beats, and
+the block samples each 7 to 11 edges after the launch of its beat, 11 while
+beats come every cycle. Its parity ports therefore run one edge past the loop,
+and the run measures 0.988 beats a cycle at four engines (run signoff-13).
 
 Pipeline and latency
 --------------------

@@ -50,8 +50,9 @@ runs of ``make bench-n2``.
      - With 2 engines and m = 4, two beats wait in the skid buffer, so the
        latencies become 6 and 8.
      - Minor
-     - The ingest paces ``s_axis_tready`` to one beat every ceil(m / N)
-       cycles.
+     - The ingest paces ``s_axis_tready`` to one beat, headers included,
+       every ceil(m / N) cycles, by the stream's geometry as the sequencer
+       holds it.
      - ``make bench-n2``: latency at m = 3 from a source that never pauses.
    * - R5
      - Two streams seal 20 cycles apart with one base in the free list and both
@@ -248,8 +249,9 @@ runs of ``make bench-n2``.
        before the open).
      - Minor, as no port shows the cycle in which a write lands
      - The interface specification gives the design's behaviour: a segment
-       that opens in the write's cycle or the next keeps the old geometry, and
-       every open after the write's response takes the new one.
+       that opens at ``core_clk`` edge H + 2 or earlier, H being the write's
+       handshake edge, keeps the old geometry, and every open after the
+       write's response takes the new one.
      - ``test=collisions``: each write swept a core cycle at a time across an
        open, with a cover for each collision.
    * - R24

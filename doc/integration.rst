@@ -1188,9 +1188,17 @@ the reset pin:
   the block would keep credits that the write buffer has voided. Assert
   ``core_rst_n`` no later than the write buffer leaves its own reset, and let
   the write buffer grant nothing after its reset until it has sampled
-  ``m_credit_enable`` = 0. Beats that the block presents in between fill
-  entries that the write buffer's reset has freed, and each of them was
-  covered by a credit of the old count.
+  ``m_credit_enable`` = 0. In a reset during operation, beats that the block
+  presents in between fill entries that the write buffer's reset has freed,
+  and each of them was covered by a credit of the old count.
+- At power-up, the write buffer must ignore the east ports until ``core_clk``
+  edge A + 5 of the block's first core reset, the sixth edge after
+  ``core_rst_n`` falls, for example by staying in its own reset that long.
+  The block's outputs are undefined until their domain's first reset clears
+  its registers (Ardmore-ECS interface, section Resets), and no register has
+  an asynchronous reset. In the same way, the AXI4-Lite master must ignore the
+  block's AXI4-Lite outputs until ``cfg_clk`` edge A + 5 of the first
+  ``cfg_rst_n`` reset.
 - A core reset loses every segment whose remap record has not been presented
   by then, on all eight streams: the open segments, and sealed segments whose
   records still wait in the seal queue. Drop the beats that you hold of those

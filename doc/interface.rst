@@ -275,10 +275,11 @@ every other beat:
      - The header alone is dropped. ``HDR_ERRORS`` counts one.
    * - ``s_axis_tlast`` before the 16·n-th data beat
      - The beat is taken as data. The block then appends zero beats up to the
-       declared length. ``s_axis_tready`` is low meanwhile, except that one more
-       beat can be accepted in the cycle after the early ``tlast``. That beat
-       waits in the skid buffer until the padding ends. ``TLAST_ERRORS`` counts
-       one.
+       declared length. ``s_axis_tready`` is low meanwhile, and is launched
+       high again at the earliest two edges before ``m_data_`` launches the
+       last zero beat, except that one more beat can be accepted in the cycle
+       after the early ``tlast``. That beat waits in the skid buffer until the
+       padding ends. ``TLAST_ERRORS`` counts one.
    * - No ``s_axis_tlast`` on the 16·n-th data beat
      - The declared beats are taken. The beats that follow, up to and
        including the next one with ``s_axis_tlast``, are dropped.
@@ -290,9 +291,10 @@ header once the reset ends, so the rest of an interrupted write is dropped by
 the first rule and the next write is handled normally.
 
 ``s_axis_tready`` is low while either reset is active, for the cycles of a
-dropped or padded write's gaps, while the next data beat cannot be issued, and
-for the extra cycles of a slow beat (below). A data beat cannot be issued while
-any of these holds:
+dropped or padded write's gaps, while the next data beat cannot be issued, for
+the extra cycles of a slow beat (below), and every other cycle while no beat
+waits and the stream of the last write (stream 0 after a core reset) has m
+above NUM_ENGINES. A data beat cannot be issued while any of these holds:
 
 - its segment is not open yet and the free list is empty,
 - ``m_data_`` has no credit,
@@ -301,8 +303,11 @@ any of these holds:
 - it seals the segment and the seal queue has no free entry.
 
 When m exceeds NUM_ENGINES, a data beat of that segment takes ceil(m /
-NUM_ENGINES) cycles, and ``s_axis_tready`` accepts at most one beat in that
-many cycles.
+NUM_ENGINES) cycles, and ``s_axis_tready`` accepts at most one beat, headers
+included, in that many cycles. A beat that is accepted at or before
+``core_clk`` edge H + 3 of the ``STREAM_GEOMETRY`` write that its segment
+latched can follow the previous beat at the old pace (H as defined in
+Registers).
 
 East ports
 ----------
@@ -315,7 +320,9 @@ Each east port presents a beat by holding its ``valid`` high for one cycle,
 with data and address. It presents a beat only against a credit that the write
 buffer has granted. The write buffer grants a credit by holding the port's
 ``credit`` input high for one cycle. A port holds at most 63 credits, and
-credits past that are lost.
+credits past that are lost. The write buffer must grant at least ceil(m /
+NUM_ENGINES) credits on each parity port, for the largest m in use, because a
+last-shard beat needs them all at once.
 
 ``m_credit_enable`` tells the write buffer whether its credits count. A
 ``credit`` input that is 1 at a rising edge of ``core_clk`` is counted when
@@ -387,7 +394,9 @@ between channel handshake signals). Your master must therefore raise
 ``s_axil_awvalid`` without waiting for ``s_axil_wready``, which the same
 section requires of every master. AW may come any number of cycles before W or
 after it.
-When a read and a write are both pending, the write is served first. A write
+A write is pending from the first ``cfg_clk`` edge at which
+``s_axil_awvalid`` or ``s_axil_wvalid`` is 1. When a read and a write are both
+pending, the write is served first. A write
 with ``s_axil_wstrb`` other than 4'b1111, a write to a read-only register, an
 access to an unmapped address and every refusal below end with SLVERR
 (``resp`` 2'b10) and change nothing. A refused read returns 0.
@@ -470,12 +479,22 @@ The following writes are refused:
 - ``COEFF[t]`` when t is the current table select, or when any open segment
   uses table t.
 
-A new ``STREAM_GEOMETRY`` takes effect at the stream's first segment open
-from the second ``core_clk`` cycle after the write on. A segment of that stream
-that opens in the cycle of the write or in the next cycle latches the old k and
-m, because the sequencer reads a registered copy of the geometry. Once
+Call H the rising edge of ``cfg_clk`` at which a write's handshake completes,
+the edge at which ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid``
+and ``s_axil_wready`` are all 1. H is also an edge of ``core_clk``. A register
+write takes effect at ``core_clk`` edge H + 1, and "one cycle" in the table of
+When requests meet is the cycle that ends at that edge. A segment opens at the
+edge that issues its first data beat, two edges before ``m_data_`` launches
+it.
+
+A segment that opens at edge H + 2 or earlier latches the old k and m of a
+``STREAM_GEOMETRY`` write, because the sequencer reads a registered copy of
+the geometry, and one that opens at H + 3 or later latches the new ones. Once
 ``s_axil_bvalid`` of the write is presented, every later open of the stream
-takes the new k and m.
+takes the new k and m. A segment that opens at H + 1 or earlier latches the
+old ``TABLE_SELECT``, and one that opens at H + 2 or later the new one. A
+``FREE_PUSH`` meets a segment open at H + 1, and is refused if the list held
+32 bases after edge H.
 Software writes the table that is not selected and then switches
 ``TABLE_SELECT``.
 
@@ -489,10 +508,8 @@ counter to 0 and ends with OKAY (WC, write clears, in the table above). The
 write data is ignored. A write with other strobes ends with SLVERR and changes
 nothing, as for every register. Reads are the same in both releases.
 
-Call H the rising edge of ``cfg_clk`` at which the write's handshake completes,
-the edge at which ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_wvalid`` and
-``s_axil_wready`` are all 1. H is also an edge of ``core_clk``. The clear takes
-effect at ``core_clk`` edge H + 1. Once ``s_axil_bvalid`` of the write is
+The clear takes effect at ``core_clk`` edge H + 1, H being the write's
+handshake edge (see Registers). Once ``s_axil_bvalid`` of the write is
 presented, the counter holds what it counted from edge H + 1 on.
 
 Both counters count an error at the ``core_clk`` edge after the edge that
@@ -537,18 +554,18 @@ When requests meet
 
    * - Requests in one ``core_clk`` cycle
      - Outcome
-   * - A ``FREE_PUSH`` and a segment open
+   * - A ``FREE_PUSH`` and a segment open at edge H + 1
      - Both take effect. The push is refused only if the list held 32 bases
-       before that cycle.
+       after edge H.
    * - A ``FREE_PUSH`` to an empty list and a beat waiting for a base
      - The beat is issued in a later cycle with the pushed base.
-   * - A ``TABLE_SELECT`` write and a segment open
+   * - A ``TABLE_SELECT`` write and a segment open at edge H + 1
      - The opening segment latches the old select.
    * - A ``COEFF`` write and a segment open
      - Cannot conflict, because a segment only opens with the selected table,
        which cannot be written.
-   * - A ``STREAM_GEOMETRY`` write and that stream's segment open, in the
-       same cycle or one cycle apart with the write first
+   * - A ``STREAM_GEOMETRY`` write and that stream's segment open at edge
+       H + 1 or H + 2
      - The opening segment latches the old k and m.
    * - A credit pulse and a beat that spends a credit on that port
      - Both take effect.
@@ -578,7 +595,8 @@ rising edge of the domain's clock after the pin falls, and B the first after it
 rises. The domain is in reset from edge A + 4, which is the first edge that
 clears its registers, to edge B + 3, which is the last. Edge B + 4 is the first
 normal update. An output register that loaded a value at edge A + 3 still
-presents it until edge A + 4.
+presents it until edge A + 4. At power-up every output is undefined until edge
+A + 4 of its domain's first reset.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +666,8 @@ that is accepted in the first cycle after both resets end is handled normally.
 It is taken as a header only if it carries ``s_axis_tuser`` = 1.
 
 An AXI4-Lite access that is accepted but has no response presented when the
-``core_clk`` domain enters reset completes with SLVERR, and the reset clears
+``core_clk`` domain enters reset completes with SLVERR (a read returns 0),
+and the reset clears
 whatever it did. A ``cfg_rst_n`` pulse alone during an access drops its
 response. The access then took effect once or not at all. Read
 ``FREE_COUNT`` or the register itself to learn which.

@@ -38,8 +38,8 @@ runs only in the bench's own builds.
    * - ``workload``
      - All eight streams, m up to the engine count, writes of 1 to 8 sectors
        across segment ends, seals, the free list kept refilled, 16 credits a
-       port returned 8 to 12 cycles after each beat. Prints
-       ``FIGURE ingest_beats_per_cycle``.
+       port, each sampled by the block 7 to 11 edges after the edge that
+       launched its beat. Prints ``FIGURE ingest_beats_per_cycle``.
    * - ``latency``
      - Credits always available. Prints ``FIGURE data_latency_cycles`` and
        ``FIGURE parity_latency_cycles``, the largest seen.
@@ -418,7 +418,7 @@ held valid after 24 cycles, and the write then completes normally.
 
 ``test=collisions`` places each write by the core cycle in which the request
 is performed, which is the cycle after which the register reads back its new
-value, and each open by the cycle in which the segment's first data beat is
+value (the cycle that ends at edge H + 1), and each open by the cycle in which the segment's first data beat is
 issued. Both are taken from probes, because no port shows them. The outcomes
 are checked at the ports (responses, ``FREE_COUNT``, ``STATUS`` and the east
 beats), except the geometry that a segment latched, which is read inside the
@@ -435,17 +435,16 @@ block and then given to the model.
      - OKAY and one base after each case, and the pushed base opens the next
        segment
    * - ``FREE_PUSH`` into a full list and an open
-     - Refused only if the list held 32 bases before that cycle
+     - Refused only if the list held 32 bases after edge H
      - SLVERR from 0 to -8, OKAY from +1 to +6
    * - ``FREE_PUSH`` to an empty list with a beat waiting
      - The beat is issued later with the pushed base
      - As specified, with the open 2 cycles after the push
    * - ``TABLE_SELECT`` write and an open
-     - The opening segment latches the old select
+     - Old select for an open at edge H + 1 or earlier, new from H + 2
      - Old select from +6 to 0, new from -1 on
    * - ``STREAM_GEOMETRY`` write and that stream's open
-     - The opening segment latches the old k and m in the write's cycle and
-       the next, the new ones from the second cycle after the write
+     - Old k and m for an open at edge H + 2 or earlier, new from H + 3
      - Old geometry from +6 to -1, new from -2 on
 
 The first sweep found the geometry kept one cycle longer than the interface
